@@ -9,7 +9,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all lint sim signoff readme-picture ci ci-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
+.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
 all: eco
 
 # ------------------------------------------------------------------------------
@@ -69,6 +69,24 @@ signoff: eco
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory link-drop-timing || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Levels, leaf clusters and hold cells of the core clock tree
+# ------------------------------------------------------------------------------
+
+# Tree-stage DEF on placement estimates, and the routed DEF with sign-off's
+# parasitics at both corners (hold cells grouped by clock branch). Reports in
+# $(BUILD)/clock_levels; the target fails if a run fails.
+CLOCK_LEVELS_DIR ?= $(BUILD)/clock_levels
+clock-levels:
+	@mkdir -p $(CLOCK_LEVELS_DIR); status=0; \
+	CLOCK_DEF=$(FLOW_BUILD)/cts/frer.def CLOCK_CORNER=ss_100C_1v60 \
+	  openroad -no_init -no_splash -exit scripts/clock_tree_levels.tcl > $(CLOCK_LEVELS_DIR)/tree_stage_ss.log 2>&1 || status=1; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef CLOCK_HOLD=1 \
+	    openroad -no_init -no_splash -exit scripts/clock_tree_levels.tcl > $(CLOCK_LEVELS_DIR)/routed_$$corner.log 2>&1 || status=1; \
+	done; \
+	for log in $(CLOCK_LEVELS_DIR)/*.log; do echo "== $$log"; grep -v "^\[" $$log | grep -v "^Stack\|^ *[0-9]*# "; done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Layout picture of the README, from the ECO layout
