@@ -83,14 +83,8 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts_hook.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_hook.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
-# Leaf slew of 0.18 ns at the slow corner keeps clock pins under 150 ps at
-# the typical one. Inverters and plain buffers may join the clock buffers,
-# which shortens the core tree by about a fifth.
-# Clusters of up to 100 sinks within 300 um leave fewer levels above the
-# leaves.
-CTS_CELLS = clkinv_16 clkinv_8 clkinv_4 inv_16 inv_12 buf_16 buf_12 clkbuf_16 clkbuf_8
-export CTS_ARGS = -sink_clustering_size 100 -sink_clustering_max_diameter 300 -max_slew 0.18 \
-                  -buf_list "$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))"
+# The tree builder's settings (CTS_ARGS) are set by the pre-tree hook
+# (flow/scripts/clock_split.tcl), next to the nets that it builds on.
 
 # -----------------------------------------------------------------------------
 # Routing

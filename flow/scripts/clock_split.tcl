@@ -141,5 +141,46 @@ foreach clock [all_clocks] {
 global_connect
 detailed_placement
 
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets [list [lsort -unique $tree_nets]]"
+# -----------------------------------------------------------------------------
+# Tree builder settings
+# -----------------------------------------------------------------------------
+
+# Every setting that shapes the leaves is given here, so that a small change
+# of the netlist does not move them (derivation in the plan, clocking
+# section; all at ss_100C_1v60):
+# - leaf cell clkbuf_16, which reaches the tree's slew of 0.18 ns at about
+#   100 fF; a register adds 1.66 fF of pin and about 2.3 fF of wire at the
+#   placed sink density (230 um2 a register), so 20 registers fill four
+#   fifths of that, and occupy a square of 135 um half-perimeter; 175 um
+#   lets a cluster follow the rows
+# - the builder's own choice of leaf cell and cluster had moved from 15 sinks
+#   on clkbuf_8 to 22 on buf_12 between two netlists
+# - every level above the leaves routed at double width and spacing
+#   (-apply_ndr full; the builder's default gives the rule to half of them),
+#   which leaves the tree's shape as it is and lowers the trunk's wire delay
+# The levels above the leaves remain the builder's, timed against the data
+# paths: without that (-no_timing, with or without -max_skew) and with a
+# limit on the distance between buffers, it made trees of 10 to 16 levels,
+# 0.3 to 1.1 ns later at the tree stage.
+set tree_cells {clkinv_16 clkinv_8 clkinv_4 inv_16 inv_12 buf_16 buf_12 clkbuf_16 clkbuf_8}
+set tree_settings [list \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 175 \
+  -max_slew 0.18 \
+  -apply_ndr full \
+  -buf_list [lmap cell $tree_cells {string cat sky130_fd_sc_hd__ $cell}]]
+
+# Sink density check: the derivation assumed about 230 um2 of placed area for
+# each free register over the area they occupy
+set bins [dict create]
+set bin_dbu [expr {100 * [$block getDbUnitsPerMicron]}]
+foreach iterm $free_loads {
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  dict incr bins "[expr {$x / $bin_dbu}],[expr {$y / $bin_dbu}]"
+}
+utl::info FLW 968 [format "free registers: %d in %d bins of 100 um, %.0f um2 each (derivation: 230)" \
+  [llength $free_loads] [dict size $bins] [expr {10000.0 * [dict size $bins] / [llength $free_loads]}]]
+
+set ::env(CTS_ARGS) [concat $tree_settings [list -clk_nets [lsort -unique $tree_nets]]]
 utl::info FLW 964 "tree nets: [lsort -unique $tree_nets]"

@@ -113,7 +113,7 @@ proc free_tree {root tap_buffers} {
 }
 
 # Taps are nets of the free tree in the clock's own polarity, driven by a
-# cell of drive 8 or more
+# cell of drive 8 or more other than the clock mux
 proc tap_candidates {nets} {
   set taps {}
   foreach entry $nets {
@@ -123,6 +123,10 @@ proc tap_candidates {nets} {
     if {$driver eq ""} continue
     set cell [get_cells -of_objects $driver]
     if {![regexp {_(8|12|16)$} [get_property $cell ref_name]]} continue
+    # Not the root: tap buffers beside the clock mux loaded its output with
+    # a spread net that the router's repair then buffered (plan, clocking
+    # section)
+    if {[regexp {clk_mux\.} [get_full_name $cell]]} continue
     lappend taps [list [sta::sta_to_db_net $net] [inst_centre [sta::sta_to_db_inst $cell]] [rise_arrival $driver]]
   }
   return $taps
@@ -181,8 +185,44 @@ proc pick_tap {taps gate offset target latest} {
   return $best
 }
 
+proc feed_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 980 "[$inst getName] has no output"
+}
+
+# The feed's repeaters are clkinv_16, and the tap cell beside the tap is a
+# clkinv_16 too when the repeaters are odd in number, else a clkbuf_16. At
+# about 200 fF a clkinv_16 stage takes 0.2 ns at the slow corner and a
+# clkbuf_16 0.37 ns. Returns the tap cell, which is made anew when its cell
+# changes.
 proc move_tap {gate buffer tap} {
   lassign $tap net centre count
+  set block [ord::get_db_block]
+  set clk   [$gate findITerm CLK]
+  set stem  [string map {tap repeater} [$buffer getName]]
+
+  # Repeaters of an earlier choice go first
+  for {set index 1} {[set repeater [$block findInst ${stem}_$index]] ne "NULL"} {incr index} {
+    set far_net [[feed_output $repeater] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $far_net
+  }
+  if {[$clk getNet] ne "NULL"} {
+    $clk disconnect
+  }
+
+  set wanted [expr {$count % 2 ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+  if {[[$buffer getMaster] getName] ne $wanted} {
+    set name    [$buffer getName]
+    set out_net [[feed_output $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $wanted] $name]
+    [feed_output $buffer] connect $out_net
+  }
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -191,34 +231,23 @@ proc move_tap {gate buffer tap} {
   $buffer setLocation {*}$centre
   $buffer setPlacementStatus PLACED
 
-  # Repeaters of an earlier choice go first
-  set block [ord::get_db_block]
-  set clk   [$gate findITerm CLK]
-  set net   [[$buffer findITerm X] getNet]
-  set stem  [string map {tap repeater} [$buffer getName]]
-  for {set index 1} {[set repeater [$block findInst ${stem}_$index]] ne "NULL"} {incr index} {
-    set far_net [[$repeater findITerm X] getNet]
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $far_net
-  }
-  if {[$clk getNet] ne "NULL"} {
-    $clk disconnect
-  }
-
+  set net [[feed_output $buffer] getNet]
+  set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
   lassign $centre x y
   lassign [inst_centre $gate] gate_x gate_y
   for {set index 1} {$index <= $count} {incr index} {
-    set repeater [odb::dbInst_create $block [$buffer getMaster] ${stem}_$index]
+    set repeater [odb::dbInst_create $block $inverter ${stem}_$index]
     set far_net  [odb::dbNet_create $block "[$net getName]_$index"]
     $far_net setSigType CLOCK
     [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $far_net
+    [feed_output $repeater] connect $far_net
     set share [expr {double($index) / ($count + 1)}]
     $repeater setLocation [expr {int($x + $share * ($gate_x - $x))}] [expr {int($y + $share * ($gate_y - $y))}]
     $repeater setPlacementStatus PLACED
     set net $far_net
   }
   $clk connect $net
+  return $buffer
 }
 
 proc tap_offset {gate buffer gated_max} {
@@ -269,10 +298,11 @@ estimate_parasitics -placement
 
 lassign [free_tree $root $tap_buffers] tree_nets free_sinks
 lassign [arrival_range $free_sinks] free_min free_max
-# Routed, the free tree arrived 0.3 to 0.45 ns later than these estimates and
-# the gated registers 0.15 to 0.3 ns later, so the gates aim at the latest
-# free register
-set target [expr {$free_max - 0.05}]
+# Routed with sign-off's parasitics, the gated registers came 0.08 ns later
+# against the latest free register than these estimates had them, so the
+# gates aim 0.13 ns before it
+set gate_lead 0.13
+set target [expr {$free_max - $gate_lead}]
 set taps   [tap_candidates $tree_nets]
 utl::info FLW 973 [format "free tree %d sinks, %.3f to %.3f ns, %d taps, gated target %.3f ns" \
   [llength $free_sinks] $free_min $free_max [llength $taps] $target]
@@ -280,9 +310,11 @@ utl::info FLW 973 [format "free tree %d sinks, %.3f to %.3f ns, %d taps, gated t
 # The feed's slow edge overstates the gate's own delay, so the first choice
 # takes 0.25 ns for the tap buffer and 0.45 ns for the gate, their slow-corner
 # delays at a sharp edge
+set moved {}
 foreach gate $gates buffer $tap_buffers subtree $subtrees {
-  move_tap $gate $buffer [pick_tap $taps $gate [expr {0.7 + $subtree}] $target $free_max]
+  lappend moved [move_tap $gate $buffer [pick_tap $taps $gate [expr {0.7 + $subtree}] $target $free_max]]
 }
+set tap_buffers $moved
 
 # -----------------------------------------------------------------------------
 # Second and third choice from the measured offsets
@@ -292,14 +324,19 @@ foreach pass {2 3} {
   estimate_parasitics -placement
   lassign [free_tree $root $tap_buffers] tree_nets free_sinks
   lassign [arrival_range $free_sinks] free_min free_max
-  set target [expr {$free_max - 0.05}]
+  set target [expr {$free_max - $gate_lead}]
   set taps   [tap_candidates $tree_nets]
+  set moved {}
   foreach gate $gates buffer $tap_buffers {
     lassign [gate_arrivals [sta::db_to_sta_inst $gate]] gated_min gated_max
-    if {abs($gated_max - $target) <= 0.1} continue
+    if {abs($gated_max - $target) <= 0.1} {
+      lappend moved $buffer
+      continue
+    }
     set offset [tap_offset $gate $buffer $gated_max]
-    move_tap $gate $buffer [pick_tap $taps $gate $offset $target $free_max]
+    lappend moved [move_tap $gate $buffer [pick_tap $taps $gate $offset $target $free_max]]
   }
+  set tap_buffers $moved
 }
 
 # -----------------------------------------------------------------------------
