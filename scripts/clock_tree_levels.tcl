@@ -27,46 +27,10 @@ set corner    $::env(CLOCK_CORNER)
 set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set do_hold   [expr {[info exists ::env(CLOCK_HOLD)] && $::env(CLOCK_HOLD)}]
 
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set srams    {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach sram $srams {
-  read_lef $sram_kit/lef/$sram.lef
-}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach sram $srams {
-  read_liberty $sram_kit/lib/${sram}_TT_1p8V_25C.lib
-}
-read_def $def_file
-
-set ::clock_tree_built 1
-read_sdc constraints/frer_func.sdc
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "read from $spef_file"
-} elseif {$routed} {
-  puts "clock_tree_levels: FAIL, a routed DEF needs CLOCK_SPEF"
-  exit 1
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-report_worst_slack -max > /dev/null
+set mode        func
+set report_name clock_tree_levels
+source scripts/clock_session.tcl
+set dbu [$block getDbUnitsPerMicron]
 puts "clock_tree_levels: $def_file, $corner, parasitics $parasitics"
 
 # -----------------------------------------------------------------------------
@@ -454,20 +418,32 @@ if {$do_hold} {
   }
   set band_middle [expr {([lindex [lsort -integer $band_lo] end] + [lindex [lsort -integer $band_hi] 0]) / 2}]
   set endpoints [dict create]
+  set port_cells 0
   foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} continue
     # Forward through buffers to the first pin that is not a buffer's
     set cell [get_cells [$inst getName]]
     set count 0
+    set load ""
     while {[is_repeater $cell] && $count < 64} {
-      set loads [get_pins -quiet -of_objects [get_nets -of_objects [output_pin $cell]] -filter "direction==input"]
+      set net   [get_nets -of_objects [output_pin $cell]]
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {![llength $loads]} {
+        # A cell that drives an output port alone
+        set load ""
+        break
+      }
       set load [lindex $loads 0]
       set cell [get_cells -of_objects $load]
       incr count
     }
+    if {$load eq ""} {
+      incr port_cells
+      continue
+    }
     dict incr endpoints [get_full_name $load]
   }
-  puts [format "\nhold cells: %d endpoints" [dict size $endpoints]]
+  puts [format "\nhold cells: %d endpoints, and %d cells that lead to an output port" [dict size $endpoints] $port_cells]
   set groups [dict create]
   foreach endpoint [dict keys $endpoints] {
     set cells [dict get $endpoints $endpoint]
