@@ -51,11 +51,17 @@ layout of release 1.0 (commit 6b254fd), measured by ``make handoff-figures``,
        differs by corner, so that mode has one file per corner.
 
 The models agree with the block's own timing to 0.1 ps in setup, hold and
-clock latency, and give output maxima up to 5 ps later than the block, except
-at ``reg_rdata[29]``, whose model is 1.46 ns later at ss_100C_1v60. Its
-register also ends scan chain 7, and one buffer drives both ports
-(``runs/handoff_models.rst``). Each SDC read back into a fresh timing
-session gives the block's worst slack per clock (``runs/handoff_sdc.rst``).
+clock latency at every compared pin and corner of release 1.1. Output maxima
+of the models lie up to 11.3 ps later than the block at ss_100C_1v60 (all on
+``reg_rdata``; 28 of the 492 compared values differ by more than 5 ps, the
+largest at ``reg_rdata[10]``), up to 6.8 ps at tt_025C_1v80 and 2.7 ps at
+ff_n40C_1v95, and output minima up to 3.8 ps earlier, so the models err on
+the safe side of the parent's setup and hold checks.
+Release 1.0's model gave ``reg_rdata[29]`` 1.46 ns more than the block: there
+one ECO buffer beside ``scan_out[7]`` drove both ports from the register; on
+release 1.1 each port has a driver of its own and the pin is within 10.7 ps
+(``runs/handoff_models.rst``). Each SDC read back into a fresh timing session
+gives the block's worst slack per clock (``runs/handoff_sdc.rst``).
 
 2 Clocks
 ========
@@ -80,55 +86,62 @@ with the neighbouring blocks.
    * - ``core_clk``
      - ``core_clk``
      - func
-     - 3.148
-     - 3.913
-     - 1.164
-     - 1.495
+     - 2.743
+     - 3.490
+     - 1.036
+     - 1.343
    * - ``mgmt_clk``
      - ``mgmt_clk``
      - func
-     - 6.861
-     - 7.612
-     - 2.565
-     - 2.842
+     - 5.084
+     - 5.647
+     - 1.906
+     - 2.121
    * - ``rx0_clk``
      - ``rx0_clk``
      - func
-     - 1.300
-     - 1.507
-     - 0.500
-     - 0.581
+     - 1.385
+     - 1.620
+     - 0.535
+     - 0.632
    * - ``rx1_clk``
      - ``rx1_clk``
      - func
-     - 1.365
-     - 1.533
-     - 0.525
-     - 0.601
+     - 1.394
+     - 1.591
+     - 0.539
+     - 0.622
    * - ``rx2_clk``
      - ``rx2_clk``
      - func
-     - 1.351
-     - 1.569
-     - 0.519
-     - 0.604
+     - 1.361
+     - 1.607
+     - 0.526
+     - 0.628
    * - ``rx3_clk``
      - ``rx3_clk``
      - func
-     - 1.736
-     - 1.989
-     - 0.652
-     - 0.750
+     - 1.734
+     - 2.029
+     - 0.670
+     - 0.794
    * - ``mgmt_clk``
      - ``scan_clk``
      - shift
-     - 3.756
-     - 7.612
-     - 1.389
-     - 2.842
+     - 3.472
+     - 5.767
+     - 1.311
+     - 2.189
 
 The specification asks for a core tree of at most 3.5 ns with a skew of at
-most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the release layout ``make clock-report`` gives 3.922 ns with 0.435 ns of skew for the core tree, so the tree misses its target by 0.42 ns, and the parent must balance its own tree to the latencies above. At ff_n40C_1v95 the core tree is 1.498 ns with 0.209 ns of skew.
+most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the release 1.1
+layout ``make clock-report`` gives 3.497 ns with 0.460 ns of skew for the
+core tree at ss_100C_1v60, and 1.365 ns with 0.159 ns of skew at
+ff_n40C_1v95 (release 1.1 run). The table above comes from
+``make handoff-figures`` on the same layout, timed by the router's timer on
+the hand-off SPEF. It counts every register, latch and SRAM clock pin behind
+the pin, the clock gates' latches included, so its earliest core arrival lies
+below the clock report's (3.037 ns), and its latest lies 7 ps below.
 The receive trees meet their 3.0 ns and 0.5 ns. In shift mode every tree
 starts at ``mgmt_clk``.
 

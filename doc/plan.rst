@@ -872,21 +872,74 @@ enable in the west strip, which clocks the read side of that port's receive
 FIFO.
 
 The lane clock gates are not hung below the leaves. The tree builder makes a
-tree for the free core registers only, with leaves of up to 100 sinks within
-300 um at a slew of 0.18 ns at the slow corner, and trunk nets routed on met4
-and met5. Each gate is placed at the centre of its own registers, gets its own
-subtree, and is fed from an early tap of the free tree through a clkbuf_16
-beside the tap, with repeaters every 1.8 mm and up to two more as delay, so
-that its registers arrive with the latest free register. A gate hung at leaf
-level set the latest branch to which every free register was balanced. The
-management registers get delay cells ahead of their own root, so that they
-arrive with the core registers in shift mode.
+tree for the free core registers from the clock mux, with its trunk nets
+routed on met4 and met5. Each gate is placed at the centre of its own
+registers, gets its own subtree, and is fed from a tap of the free tree in
+the clock's polarity through a feed of its own: a tap cell beside the tap,
+and a clkinv_16 repeater every 1.1 mm, with up to two more as delay; the tap
+cell is a clkinv_16 when the repeaters are odd in number, else a clkbuf_16.
+At about 200 fF a clkinv_16 stage takes 0.2 ns at the slow corner, a
+clkbuf_16 0.37 ns. The taps are chosen on placement estimates so that the
+gate's registers arrive 0.13 ns before the latest free register, which is
+where they land once routed. No tap is taken on the mux output, which drives
+the tree's first cell alone: taps there had spread the root net until the
+router's repair buffered it. The management registers get delay cells ahead
+of their own root, so that they arrive with the core registers in shift mode.
 
-On the final layout the core tree reaches 3.922 ns with 0.435 ns of skew at
-the slow corner and misses the 3.5 ns target, while the receive trees reach
-1.512 to 1.992 ns. The same scripts gave 3.409 ns on the netlist before the
-buffer-pressure change, where the tree builder made a faster free tree (runs
-record of the clock tree with the lane gates on early taps).
+The settings that shape the free tree are given by the pre-tree hook, not
+left to the builder's own choice, which had moved from leaves of 15 registers
+on clkbuf_8 to 22 on buf_12 between two netlists. They are derived at
+ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Source
+   * - Slew aim at the register clock pins
+     - 0.18 ns
+     - keeps the pins under 0.15 ns at the typical corner
+   * - Load at which the leaf cell, clkbuf_16, reaches 0.18 ns
+     - about 100 fF
+     - the kit's table: 0.099 ns at 41.6 fF and 0.294 ns at 181 fF
+   * - Clock pin of a register
+     - 1.66 fF
+     - dfxtp_1 and sdfxtp_1
+   * - Placed area for each free register
+     - about 230 um2
+     - 9,613 free registers in 218 occupied squares of 100 um (the tree
+       stage logs this figure for each placement)
+   * - Wire for each register within a cluster
+     - about 11 um, 2.3 fF
+     - 0.75 x the square root of 230 um2, at about 0.2 fF/um
+   * - Registers on a leaf
+     - 20
+     - 20 x 4.0 fF is 80 fF, four fifths of the leaf's load, which leaves
+       room for the lead wire and for routing above the estimate
+   * - Span of a cluster
+     - 175 um
+     - 20 registers cover 4,600 um2, a square of 135 um half-perimeter; the
+       limit lets a cluster follow the rows by a third more
+   * - Non-default rule
+     - every level above the leaves
+     - double width and spacing; the builder's default covers half of them
+
+The levels above the leaves remain the builder's, timed against the data
+paths. Without that (``-no_timing``), with a skew bound, or with a limit on
+the distance between buffers it made trees of 10 to 16 levels. Chains of
+clkinv_16 built by script take 0.48 ns a millimetre in stages of 480 um at the
+tree's slew, against 0.35 ns a millimetre for the builder's stages of 1.4 mm
+at 0.40 ns slew, so a scripted top did not come out faster (runs record of
+the tree with set leaves).
+
+On the release 1.1 layout the core tree reaches 3.497 ns with 0.460 ns of
+skew at the slow corner, SRAM clock pins included, and the receive trees
+1.600 to 2.035 ns with at most 0.112 ns of skew (release 1.1 run). Release
+1.0 had 3.922 ns, because the builder's own leaves and first branch point
+moved with the netlist, taps on the mux output had spread the root net until
+the router buffered it, and the gate feeds' clkbuf_16 cells were slow.
 
 
 11 Throughput and buffer budgets

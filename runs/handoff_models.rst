@@ -334,3 +334,58 @@ sign-off's port check found ``scan_out[7]`` driven by the register itself.
 The cause of the later figure in the model was not found. It is later than
 the block, so it errs on the safe side of the parent's setup check and
 leaves its hold check unchanged.
+
+6. Release 1.1 layout
+---------------------
+
+``make handoff-compare handoff-figures`` was run in the fresh clone of commit
+34ab87d that built the release 1.1 layout (``make signoff``), alongside its
+sign-off run. Every view was present and checked (14 of 14), and the three
+targets took 1,913 s together. Setup, hold and clock latency of the models
+equal the block's to 0.1 ps at every compared pin and corner. Output maxima
+and minima:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Output maxima, model minus block (ns)
+     - Output minima, model minus block (ns)
+     - Values over 5 ps
+   * - ss_100C_1v60
+     - 0 to +0.0113 (``reg_rdata[10]``)
+     - -0.0038 to -0.0001
+     - 28 of 492, all ``reg_rdata`` maxima
+   * - tt_025C_1v80
+     - 0 to +0.0068 (``reg_rdata[14]``)
+     - -0.0022 to 0
+     - 23 of 492, all ``reg_rdata`` maxima
+   * - ff_n40C_1v95
+     - 0 to +0.0027
+     - -0.0009 to 0
+     - none
+
+``reg_rdata[29]`` now reads 6.3836 ns in the model against 6.3729 ns in the
+block at ss_100C_1v60 (+10.7 ps), where release 1.0 had +1.4558 ns.
+
+Cause of the 1.0 figure. On release 1.0 the register behind ``reg_rdata[29]``
+also ended scan chain 7. Its output net drove the port buffer of
+``reg_rdata[29]`` and the pin ``scan_out[7]`` directly, so sign-off's port
+check failed on ``scan_out[7]``, and the ECO stage put one buffer after the
+register, beside ``scan_out[7]``, that drove both: the path to
+``reg_rdata[29]`` then ran through a net whose load included the other
+port. A timing model gives each output arc its own load, so the model had to
+take a load for ``scan_out[7]`` while timing ``reg_rdata[29]``, and came out
+1.46 ns later than the block at zero load. On release 1.1 the tree stage's
+repair put a hold cell (``hold45219``) between the register and
+``scan_out[7]``, so each port has a driver of its own, the ECO stage buffered
+no port, and the model agrees. That the model writer took the other port's
+load is inferred from this pair of layouts; the writer was not tested on it
+alone. The flow does not yet keep two ports apart by itself: an ECO that
+buffers a shared output net would bring the coupling back.
+
+The ``reg_rdata`` maxima at ss_100C_1v60 lie 5 to 11 ps later in the model
+than in the block, where release 1.0 kept every output but ``reg_rdata[29]``
+within 5 ps. They are on the management clock, whose own root now has three
+delay cells where release 1.0 had four; the cause of the larger difference was
+not traced. The model errs on the safe side.
