@@ -266,8 +266,8 @@ result; each kept what the one before had.
      - run 2, trunk rule on every level, gates 0.13 ns early
      - 3.612, skew 0.541
      - 3.138 to 3.440 / 3.071 to 3.612
-     - (not read)
-     - 
+     - +1.176, +0.128
+     - (tree stage not kept), 1,445
    * - run 4
      - run 3, gate feeds of clkinv_16
      - 3.497, skew 0.460
@@ -406,8 +406,8 @@ and modes.
 5. Not done
 -----------
 
-* Only the functional mode at ss_100C_1v60 of run 2 and run 4 was read with
-  the clock report before the release run; run 3's slack was not read.
+* Only the functional mode at ss_100C_1v60 of runs 3 and 4 was read with the
+  clock report before the release run (run 2 at both corners and modes).
 * The 3 ps margin of run 4 at ss_100C_1v60 rests on the flow repeating the
   same layout; the release run confirms it from a fresh clone.
 * The builder's levels above the leaves were not replaced: every scripted
