@@ -136,7 +136,7 @@ with the neighbouring blocks.
 The specification asks for a core tree of at most 3.5 ns with a skew of at
 most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the release 1.1
 layout ``make clock-report`` gives 3.497 ns with 0.460 ns of skew for the
-core tree at ss_100C_1v60, and 1.365 ns with 0.159 ns of skew at
+core tree at ss_100C_1v60, and 1.347 ns with 0.198 ns of skew at
 ff_n40C_1v95 (release 1.1 run). The table above comes from
 ``make handoff-figures`` on the same layout, timed by the router's timer on
 the hand-off SPEF. It counts every register, latch and SRAM clock pin behind

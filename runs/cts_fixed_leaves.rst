@@ -144,13 +144,14 @@ The gated-to-free pairs are the ones that the gate feeds cost: the free
 capture register's clock comes later than the gated launch register's by up
 to 0.384 ns at ss but only 0.184 ns at ff, so the pairs do not track across
 corners. By gate the mean is 0.314 ns at ss and 0.151 ns at ff for the lane
-of port 3 (fed over 1.5 mm with one repeater), 0.275 and 0.174 ns for the
+of port 3, 0.275 and 0.174 ns for the
 west copy of port 1, and 0.019 and 0.025 ns for the west copy of port 0.
-Within one gated branch the skew is 0, and those endpoints pay for the flow's
-hold margin of 0.15 ns on short paths alone. The worst setup path of the
-release (``g_port[2].u_ingress_lane.word[3]`` to ``word[52]``) runs from
-the lane gate of port 2 to its west copy, where the skew is 0.064 ns at ss
-and 0.019 ns at ff. On f9cfa6a the same grouping gave 789 endpoints, 359
+Within one gated branch the skew is 0, so those cells do not come from the
+tree. The seven hold cells at the
+endpoint of the release's worst setup path (``g_port[2].u_ingress_lane.word[3]``
+to ``word[52]``) count in the group within one gated branch: in the functional mode the worst hold
+path into ``word[52]`` is the register to itself, with no skew and +1.731 ns
+of slack at ff (section 4). On f9cfa6a the same grouping gave 789 endpoints, 359
 cells on gated-to-free pairs and about 630 within gated branches.
 
 2. Changes

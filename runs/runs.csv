@@ -22,3 +22,7 @@ bench_budget_cases_pressure,043fca0,bench,,,,,,,buffer-pressure priority; 0 fram
 integ_layout,bced889 in a scratch worktree,signoff --only,0.930,0.0,0.104,,,,first layout of the final RTL; electrical failed on a clock gate feed at 0.68 ns and on scan_out[7] without a port buffer; core tree 3.922 ns
 signoff_release,6b254fd from a fresh clone,signoff,0.930,0.0,0.104,,0,864298,make signoff with --record; SIGNOFF PASS 29 passed 5 not applicable; core tree 3.922 ns skew 0.435 ns at ss (clock report fails); power 157.23 mW
 signoff_release_bars,6b254fd from a fresh clone,signoff --release,0.930,0.0,0.104,,0,864298,release bars on the release layout; SIGNOFF PASS 30 passed 4 not applicable; record 62 of 62 figures unchanged; 69 min
+cts_set_leaves_run2,working tree after 5252a5d,signoff --only,1.252,0.0,0.094,,,,set leaves (clkbuf_16 20 within 175 um) and no gate tap on the root; core tree 3.612 ns skew 0.442 at ss; 1397 hold cells
+cts_set_leaves_run3,working tree after 5252a5d,signoff --only,1.176,0.0,0.128,,,,run 2 with the non-default rule on every trunk level and gates aimed 0.13 ns early; core tree 3.612 ns skew 0.541 (west copies latest)
+cts_set_leaves_run4,34ab87d (same scripts in the working tree),signoff --only,1.076,0.0,0.127,,,,run 3 with clkinv_16 gate feeds; core tree 3.497 ns skew 0.460 at ss; 1403 hold cells; ECO DEF equal to the release 1.1 build
+signoff_release11,34ab87d from a fresh clone,signoff,1.076,0.0,0.127,,0,857912,make signoff with --record; SIGNOFF PASS 30 passed 4 not applicable (lock ran); core tree 3.497 ns skew 0.460 ns at ss (clock report passes); power 161.02 mW; 80311 placed cells

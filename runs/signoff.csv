@@ -46,16 +46,16 @@ frer,bench_wait_longest_cycles_page_waste,235
 frer,bench_wait_shortest_cycles_express_wait,604
 frer,bench_wait_shortest_cycles_own_long_frame,330
 frer,bench_wait_shortest_cycles_page_waste,231
-frer,cell_area_um2,864298
+frer,cell_area_um2,857912
 frer,core_area_um2,7.26173e+06
 frer,die_area_um2,7.65174e+06
-frer,excepted_endpoints,3012
+frer,excepted_endpoints,3010
 frer,exceptions,23
-frer,hold_slack_ns,0.104375
+frer,hold_slack_ns,0.127047
 frer,max_delays_ns,39.2
 frer,period_ns,12.8
-frer,power_mw,157.228
-frer,setup_slack_ns,0.93021
+frer,power_mw,161.022
+frer,setup_slack_ns,1.07564
 frer,synth_cells,55236
-frer,timed_endpoints,59812
-frer,wire_length_um,4.49405e+06
+frer,timed_endpoints,59811
+frer,wire_length_um,4.5162e+06
