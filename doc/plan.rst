@@ -927,7 +927,7 @@ ss_100C_1v60:
      - double width and spacing; the builder's default covers half of them
 
 The levels above the leaves remain the builder's, timed against the data
-paths. Without that (``-no_timing``), with a skew bound, or with a limit on
+paths. Built without that timing, with a skew bound, or with a limit on
 the distance between buffers it made trees of 10 to 16 levels. Chains of
 clkinv_16 built by script take 0.48 ns a millimetre in stages of 480 um at the
 tree's slew, against 0.35 ns a millimetre for the builder's stages of 1.4 mm

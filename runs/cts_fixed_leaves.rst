@@ -162,12 +162,11 @@ post-tree hook (``flow/scripts/gate_taps.tcl``); the derivation of the
 numbers is in the plan, clocking section.
 
 * The leaves are set: clkbuf_16, at most 20 registers within 175 um, slew aim
-  0.18 ns (``-sink_clustering_buffer``, ``-sink_clustering_size``,
-  ``-sink_clustering_max_diameter``, ``-max_slew``). The tree stage logs the
+  0.18 ns, given to the builder by the pre-tree hook. The tree stage logs the
   placed sink density that the derivation assumed (about 230 um2 for each
   free register).
-* Every level above the leaves gets double width and spacing
-  (``-apply_ndr full``); the builder's default gives it to half of them. The
+* Every level above the leaves gets double width and spacing; the builder's
+  default gives it to half of them. The
   tree's shape is the same with either.
 * The builder's settings live in the hook, not in the flow configuration.
 * No gate tap on the root: the mux output drives the builder's first cell
@@ -193,14 +192,15 @@ release's tree reads 3.77 to 3.98 ns there (free) and up to 3.80 ns (gated).
      - Tree stage (ns)
      - Why not kept
    * - Free registers of the west strip and the main region on nets of their
-       own, roots at their centres fed by inverter chains; builder with
-       ``-no_timing``, ``-max_skew 0.15``, ``-distance_between_buffers 650``
+       own, roots at their centres fed by inverter chains; the builder
+       without timing the data paths, with 0.15 ns of skew at most and
+       buffers at most 650 um apart
      - main region 4.16 (builder's estimate), 12 levels
      - the distance limit and the skew bound gave 10 to 16 levels of small
        inverters; the tree stage also copied the chain inverters next to
        their loads until they were made dont-touch
-   * - Same leaves, without the distance limit, ``-no_timing`` with and without
-       ``-max_skew``
+   * - Same leaves, without the distance limit, the builder without timing
+       the data paths, with and without the skew bound
      - 3.78 to 4.77
      - 10 to 13 levels, or 1.47 ns of skew when timed
    * - Free registers in tiles of at most 600 um, the builder's tree in each
@@ -226,7 +226,8 @@ release's tree reads 3.77 to 3.98 ns there (free) and up to 3.80 ns (gated).
    * - West strip and SRAM-band registers on a net of their own from the mux
      - 2.91 to 3.93
      - the builder spent 1 ns of skew on the main tree
-   * - Chosen leaves with ``-no_timing``; with ``-may_skew 0``
+   * - Chosen leaves with the builder not timing the data paths; with no
+       skew allowed on purpose
      - 3.76 to 4.06; unchanged
      - later; no effect
    * - Second driver for each late net above the leaves
@@ -419,3 +420,13 @@ and modes.
   for them was not traced.
 * The trials of section 3 were judged at the tree stage on placement
   estimates only; none was routed.
+* The builder's trunk stages were not brought to the tree's 0.18 ns slew:
+  routed they run at 0.24 to 0.33 ns. Chains of clkinv_16 at 0.18 ns took
+  0.48 ns a millimetre against 0.35 for the builder's long stages (section 3).
+* The west copies of the lane gates are still fed over 1.3 to 1.8 mm from
+  the builder's first branch net, the nearest tap in the clock's polarity
+  that is early enough; no tap of the free tree near them is. Their skew to
+  the free registers of the west strip moves from -0.17 ns at ss to -0.03 ns
+  at ff, against +0.28 and +0.17 ns for the west copy of port 1 on release
+  1.0, so they do not track much better; they now arrive after their free
+  neighbours at both corners.

@@ -159,8 +159,8 @@ detailed_placement
 #   (-apply_ndr full; the builder's default gives the rule to half of them),
 #   which leaves the tree's shape as it is and lowers the trunk's wire delay
 # The levels above the leaves remain the builder's, timed against the data
-# paths: without that (-no_timing, with or without -max_skew) and with a
-# limit on the distance between buffers, it made trees of 10 to 16 levels,
+# paths: built without that timing, with or without a bound on skew, and with
+# a limit on the distance between buffers, it made trees of 10 to 16 levels,
 # 0.3 to 1.1 ns later at the tree stage.
 set tree_cells {clkinv_16 clkinv_8 clkinv_4 inv_16 inv_12 buf_16 buf_12 clkbuf_16 clkbuf_8}
 set tree_settings [list \
