@@ -10,7 +10,7 @@ The ``frer`` block is delivered as a hard macro in sky130hd, 2425.12 x 3155.20
 um, with ten SRAMs inside. Its pins, registers and cycle behaviour are given
 in Clatskanie-FRER interfaces, and its resets and clock stop in the
 Clatskanie-FRER reset and clock-stop note. The figures below are from the
-layout of release 1.0 (commit 6b254fd), measured by ``make handoff-figures``,
+layout of release 1.1 (commit 34ab87d), measured by ``make handoff-figures``,
 ``make clock-report`` and the sign-off run recorded in ``runs/signoff.csv``.
 
 1 Views
@@ -186,8 +186,8 @@ Ports are specified with a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
 The supplies are ``VDD`` and ``VSS``, which also feed the SRAMs (their
 ``vccd1`` and ``vssd1``). The grid inside the block uses met1 rails, met4
 vertical straps and met5 horizontal straps, and the parent connects on the
-met5 straps. At the workload the block takes 157.23 mW at tt_025C_1v80,
-77.69 mW of it in the SRAMs. Its static IR drop is 0.022 % of the
+met5 straps. At the workload the block takes 161.02 mW at tt_025C_1v80,
+77.69 mW of it in the SRAMs and 29.73 mW in the clock trees. Its static IR drop is 0.022 % of the
 supply with ideal sources at its met5 pins, so 2.978 % of the 3 % budget
 is left to the parent's grid above the block.
 
