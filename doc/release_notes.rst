@@ -6,6 +6,8 @@
 Clatskanie-FRER release notes
 ================================
 
+Release 1.1 (sections 5 to 8) replaces release 1.0 (sections 1 to 4).
+
 1 Release 1.0
 =============
 
@@ -137,3 +139,126 @@ frame, and port 1's receive clock inverted, which the interface's timing
 cannot expose), one timing model output (``reg_rdata[29]``) up to 1.46 ns
 later than the block, and a link-drop check that drops ports 0 and 3 one at
 a time.
+
+5 Release 1.1
+=============
+
+Release 1.1 of the ``frer`` block is the layout built by ``make signoff`` from
+commit 34ab87d. The tag ``v1.1`` marks the last commit of the release, which
+differs from 34ab87d in documents, records, the clock report scripts and one
+comment of the pre-tree hook only. It replaces release 1.0. The RTL, the synthesized netlist, the outline,
+the pins and the testbench are those of release 1.0; the layout scripts of the
+core clock tree changed.
+
+6 Changes in 1.1
+================
+
+- The core tree's leaves are set by the pre-tree hook (clkbuf_16, at most 20
+  registers within 175 um, 0.18 ns slew at ss_100C_1v60), derived in the
+  specification's clocking section, where release 1.0 left them to the tree
+  builder, whose choice had moved with the netlist.
+- Every level of the core tree above the leaves is routed at double width and
+  spacing.
+- No lane gate taps the clock mux output, which drives the tree's first cell
+  alone; release 1.0 had four gate-tap buffers there, and the router's repair
+  had buffered the spread root net.
+- The gate feeds use clkinv_16 repeaters and tap cells, and the gates aim
+  0.13 ns before the latest free register on placement estimates.
+- ``make clock-levels`` reports the levels, leaf clusters, gate feeds and hold
+  cells of the core tree (``scripts/clock_tree_levels.tcl``).
+
+The record of the change, with the cause found on both netlists and the
+trials that were not kept, is ``runs/cts_fixed_leaves.rst``.
+
+7 Sign-off verdicts and figures of 1.1
+======================================
+
+The runs below were made on the release 1.1 layout
+(``runs/signoff_release11.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` from a fresh clone of 34ab87d, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (``lock`` included), 4 not applicable
+       (``rebuilt``, ``levels``, ``faults``, ``record``). The target exits with status 0.
+   * - ``signoff run signoff/frer.toml --release`` on the same layout
+     - SIGNOFF PASS, 31 passed, 3 not applicable (``rebuilt``, ``levels``,
+       ``faults``). The ``record`` check found all 62 recorded items
+       unchanged. 76 minutes.
+   * - ``make scan-flush``
+     - pass, 8 chains
+   * - ``make reset-check``
+     - pass
+   * - ``make clock-report``
+     - pass, core tree 3.497 ns and 0.460 ns of skew at ss_100C_1v60
+   * - ``make link-drop-timing``
+     - pass, 8 of 8 runs
+   * - ``make handoff``
+     - pass, 14 of 14 views; models equal to the block in setup, hold and
+       clock latency to 0.1 ps, output maxima up to 11.3 ps later
+   * - ``make ci`` (``.ci/run`` with an empty HOME)
+     - 8 passed, 0 failed, 14 minutes, on commit 32c9407, which holds the
+       same design and layout scripts
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Specification
+     - Measured
+   * - Setup, both modes, ss and ff
+     - 0 ns
+     - +1.076 ns (no SRAM on the path)
+   * - Hold, both modes, ss and ff
+     - 0 ns
+     - +0.127 ns (no SRAM on the path)
+   * - Core tree insertion delay and skew, ss_100C_1v60
+     - 3.5 ns, 0.6 ns
+     - 3.497 ns, 0.460 ns
+   * - Receive trees
+     - 3.0 ns, 0.5 ns
+     - 2.035 ns, 0.112 ns
+   * - Output use at full line rate
+     - under 80 %
+     - 49.69 %
+   * - Frames dropped in the workload and the buffer cases
+     - 0
+     - 0
+   * - Static IR drop per rail
+     - 3 %
+     - 0.022 %
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - Standard cells after synthesis
+     - under 74,000
+     - 55,236
+   * - Die area (outline fixed at RTL freeze)
+     - 7,651,000 to 7,652,500 um2
+     - 7,651,739 um2
+   * - Line and branch coverage
+     - 90 %
+     - 98.84 %, 98.28 %
+   * - Power at the workload, tt_025C_1v80
+     - none
+     - 161.02 mW
+
+8 Open items of 1.1
+===================
+
+One item stands in ``signoff/pending``: with two or more ports under buffer
+pressure at once the specification (section 11.8) states cases that can need
+more than 64 pages or 16 descriptors, in which a running port drops a frame.
+No run drives them.
+
+Known weaknesses: the core tree meets its target by 3 ps, with the levels
+above the leaves still the tree builder's; the flow pads hold on some lane
+registers beyond sign-off's need; the same two mutants survive as in 1.0; the
+timing models' ``reg_rdata`` maxima lie up to 11.3 ps later than the block;
+the link-drop check drops ports 0 and 3 one at a time.
+

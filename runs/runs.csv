@@ -26,3 +26,4 @@ cts_set_leaves_run2,working tree after 5252a5d,signoff --only,1.252,0.0,0.094,,,
 cts_set_leaves_run3,working tree after 5252a5d,signoff --only,1.176,0.0,0.128,,,,run 2 with the non-default rule on every trunk level and gates aimed 0.13 ns early; core tree 3.612 ns skew 0.541 (west copies latest)
 cts_set_leaves_run4,34ab87d (same scripts in the working tree),signoff --only,1.076,0.0,0.127,,,,run 3 with clkinv_16 gate feeds; core tree 3.497 ns skew 0.460 at ss; 1403 hold cells; ECO DEF equal to the release 1.1 build
 signoff_release11,34ab87d from a fresh clone,signoff,1.076,0.0,0.127,,0,857912,make signoff with --record; SIGNOFF PASS 30 passed 4 not applicable (lock ran); core tree 3.497 ns skew 0.460 ns at ss (clock report passes); power 161.02 mW; 80311 placed cells
+signoff_release11_bars,34ab87d from a fresh clone,signoff --release,1.076,0.0,0.127,,0,857912,release bars on the release 1.1 layout; SIGNOFF PASS 31 passed 3 not applicable; record 62 of 62 items unchanged; 76 min
