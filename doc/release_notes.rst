@@ -201,8 +201,8 @@ The runs below were made on the release 1.1 layout
      - pass, 14 of 14 views; models equal to the block in setup, hold and
        clock latency to 0.1 ps, output maxima up to 11.3 ps later
    * - ``make ci`` (``.ci/run`` with an empty HOME)
-     - 8 passed, 0 failed, 14 minutes, on commit 32c9407, which holds the
-       same design and layout scripts
+     - 8 passed, 0 failed, 12 minutes, on commit 7cd770b, whose design and
+       layout scripts are those of the release
 
 .. list-table::
    :header-rows: 1

@@ -237,7 +237,9 @@ release's tree reads 3.77 to 3.98 ns there (free) and up to 3.80 ns (gated).
 4. Result
 ---------
 
-The layout was built with ``make eco PNR_THREADS=8`` from synthesis on, and
+The layout was built with ``make eco PNR_THREADS=8``, from the floorplan on
+in run 2 and from the tree stage on in runs 3 and 4 (the synthesized netlist
+of release 1.0 reused), and
 checked with ``signoff run signoff/frer.toml --only
 parasitics,slack,electrical,clocks -j 8 --out build/signoff/runN`` and
 ``scripts/clock_report.tcl`` on those parasitics. Three runs decided the

@@ -145,7 +145,7 @@ checks `lock`, `design`, `bench`, `coverage` and `mutants`, the bench with
 its bound checks (`make sim`), the flow through placement, the placed-design
 and floorplan checks, the equivalence check of the placed netlist, `signoff
 run --early` on the placed DEF and the four-state reset check. Its last run
-took 14 minutes on commit 32c9407 (8 passed, 0 failed, with an empty HOME).
+took 12 minutes on commit 7cd770b (8 passed, 0 failed, with an empty HOME).
 
 | Target | What it does |
 |---|---|
