@@ -7,9 +7,10 @@ Clatskanie-FRER design review
 =============================
 
 Each row below is a failing case found by the review of the plan (R1 to R11),
-by the review of its fixes (S1 to S3), by a later run (F1) or by the two
-reviews of the rules changed after the first full pass (C1 to C14), with its
-severity, the fix and the test or run that covers it. "Not built" marks a
+by the review of its fixes (S1 to S3), by a later run (F1), by the two
+reviews of the rules changed after the first full pass (C1 to C14) or by the
+review of the rule for several ports under buffer pressure (P1 to P7), with
+its severity, the fix and the test or run that covers it. "Not built" marks a
 test that does not exist.
 
 .. list-table::
@@ -321,3 +322,86 @@ test that does not exist.
      - minor
      - Sections 11.6 and 11.7 are corrected.
      - ``+test=page_waste`` and ``+test=own_long_frame``
+   * - P1
+     - Two ports in the express-wait case each hold an express frame E of
+       160 words that preempted a preemptable frame W of 192 words, with
+       64-byte frames behind W at line rate. Each W must follow its own E,
+       so with another port's maximum frame decided just before, the last W
+       has at least 224 + 160 + 160 + 192 = 736 words ahead of it in any
+       order and must be read by about 613 cycles. About 5 frames are lost,
+       from E of about 95 words on, while section 11.8 held every set of two
+       ports.
+     - serious
+     - None in the RTL. Section 11.8 lists two or more ports in the
+       express-wait case with E of about 95 words or more as a set that no
+       rule can hold, and gives the model's figures for a 64-byte E only.
+       ``RX_DROPS`` in the interface lists it.
+     - No run covers it. The express-wait groups of
+       ``+test=express_wait +several_ports`` put a 64-byte express frame
+       ahead of W.
+   * - P2
+     - Two ports in the page-waste case and one in the own-long-frame case
+       were listed as held. Any order puts at least 224 + 2 x 192 = 608 words
+       ahead of the last key frame, more than F (479 cycles) and L (599
+       cycles) survive, and the own-long-frame port runs out of descriptors
+       when its L leaves last.
+     - serious
+     - None in the RTL. Section 11.8 lists the set as dropping up to 3
+       frames under any arbitration, and the testbench's drop table allows
+       3 per episode on its three ports.
+     - ``+test=page_waste +several_ports``, group
+       ``page_waste_own_long_frame_3ports``
+   * - P3
+     - Section 11.5 gave 416 words for an express frame behind a passed-over
+       preemptable frame W. When its port comes under pressure only by the
+       pick that starts its next round-robin turn, the express frame waits
+       for the current turn, the three other ports' turns and W, 192 + 3 x
+       192 + 192 = 960 words (about 975 cycles), above the longest wait
+       without priority. No frame is lost, because the port holds at most 10
+       descriptors.
+     - minor
+     - None in the RTL. Section 11.5 gives both waits and when each
+       applies.
+     - No run covers it.
+   * - P4
+     - It was not stated how long the priority owed after a passed-over
+       frame lasts. It lapses when another port with rank or priority takes
+       the pick that starts the next turn, because the owed flag belongs to
+       the port of the current turn, and the express frame then waits 224 +
+       192 + 3 x 192 = 992 words.
+     - minor
+     - None in the RTL. Section 5.2 states that the priority lasts for one
+       turn choice and when it lapses, including a pick that finds no
+       eligible frame, after which the current port is the round-robin
+       pointer's port. Section 11.5 gives the 992 words.
+     - No run covers it.
+   * - P5
+     - The choice of a ranked port or a port with priority did not say that
+       the port needs an eligible frame, which the arbiter requires.
+     - minor
+     - None in the RTL. Section 5.2 gives priority, and so rank, only to a
+       port with an eligible frame.
+     - No run covers it.
+   * - P6
+     - Link loss on a port with rank or priority was not defined for the
+       aborted frame's rank, for a frame already being dropped, or for the
+       port's complete frames and turn.
+     - minor
+     - None in the RTL. Section 5.2 states that an aborted frame no longer
+       counts as open, so the port stays ranked for about 24 cycles, that
+       its pages and descriptor count until the free engine has walked
+       them, that a frame being dropped is aborted without a count in
+       ``RX_DROPS``, and that complete frames, the turn and the priority
+       carry on.
+     - No run covers it.
+   * - P7
+     - Sections 11.6 and 11.8 gave 55 and 56 pages for the page-waste case
+       under pressure, and section 11.5 charged one cycle per frame for the
+       reader's start, which section 11.2 and the RTL do not have.
+     - minor
+     - None in the RTL. The budget is 56 pages, 55 at a wait of 250 cycles
+       and 56 in the model. Each frame costs at most 1 cycle beyond its
+       words, for a stripped R-tag, so the longest waits without priority
+       are 612 and 805 cycles, and sections 11.6 to 11.8 follow.
+     - ``+test=page_waste`` for the pages (``peak_pages_page_waste_port0``,
+       bound 57). No run covers the reader's start cycle.

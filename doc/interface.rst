@@ -576,7 +576,16 @@ ignored on a write. Counters are 32 bits and wrap. The registers are reset by
      - RW
      - 0
      - Frames dropped on port N for their size or for lack of a descriptor or
-       page.
+       page. A frame finds no room only while several ports are under buffer
+       pressure at once, in the sets listed in the Clatskanie-FRER
+       specification, section 11.8. These are three ports in the page-waste
+       case, or two in it with one in the own-long-frame case (up to 3
+       frames, the last key frame waits 608 words), two or more ports in the
+       express-wait case with express frames of about 95 words or more
+       ahead of the waiting frame (about 5 frames with two ports), five
+       other mixes of three ports with a long frame waiting on each (up to 3
+       frames, 16 descriptors in use) and four ports in any mix (up to 8
+       frames).
    * - ``0x013`` + 4N
      - ``PAGE_PEAK(N)``
      - RW [6:0]

@@ -408,19 +408,44 @@ the output, the frame under reading included.
 ---------
 
 The ports are served in turns. A port keeps its turn while it has an
-eligible frame and the words picked in this turn plus the next frame's words
-are at most 192, the turn quantum. The first frame of a turn is always taken.
-A discarded frame counts its words like a passed one. When the turn ends, the
-next turn is chosen at the next pick, not at the end of the turn, so a port
-whose frame becomes eligible in between is not skipped.
-
-The next turn goes to the first port with priority and an eligible frame, in
-order after the current port and with the current port last. Without such a
-port it goes to the first port with an eligible frame after the round-robin
-pointer, with the pointer's port last, and the pointer moves to that port.
-Turns given by priority do not move the pointer, so the round-robin order
-resumes where it left off. Within a port, the oldest eligible express frame is
+eligible frame, the words picked in this turn plus the next frame's words are
+at most 192 (the turn quantum), and no other port ranks before it (below).
+The first frame of a turn is always taken. A discarded frame counts its words
+like a passed one. When the turn ends, the next turn is chosen at the next
+pick, not at the end of the turn, so a port whose frame becomes eligible in
+between is not skipped. Within a port, the oldest eligible express frame is
 taken before the oldest eligible preemptable frame.
+
+A port has priority at a pick while it is under buffer pressure, that is
+while it holds at least 48 of its 64 pages or at least 5 of its 16
+descriptors, and has an eligible frame. Such a port that is still
+receiving, with a frame open in its buffer or closed within the last 24
+cycles, is also ranked by its headroom
+
+   h = min(64 - pages in use, 2 x (16 - descriptors in use)),
+
+and at equal headroom a port whose next frame is 1024 bytes or more ranks
+first. The next turn goes to the ranked port with the least headroom, and
+between ports of equal rank in order after the current port, with the current
+port last. Without a ranked port it goes to the first port with priority in
+that order, and without one of those to the first port with an eligible frame
+after the round-robin pointer, with the pointer's port last, and the pointer
+moves to that port. Turns given by priority do not move the pointer, so the
+round-robin order resumes where it left off. A turn ends at the next pick once
+a ranked port with an eligible frame ranks before the current port, so the
+turn of a port that is not ranked ends as soon as a ranked port has an
+eligible frame.
+
+Headroom counts a descriptor as two pages because the fastest fill takes a
+page every 27.8 cycles (frames of 65 to 72 stored bytes, two pages each in
+89 to 96 bytes of wire) and a descriptor every 52.5 cycles (minimum frames),
+so h is about the number of 28-cycle steps to the next drop. A frame of 1024
+bytes or more frees its descriptor only after 128 cycles of reading, which is
+why it goes first at equal headroom. A port that receives nothing cannot
+drop a frame, so a port that drains a held backlog, such as a burst held
+behind a stopped output, is not ranked and keeps the turns described above.
+The 24 cycles span the FCS, gap, preamble and first word between two frames
+at line rate (32 bytes, 20 cycles).
 
 The requirement to serve express frames first, then in round robin, is read
 as express first within each port's turn. Express priority across all ports
@@ -430,12 +455,11 @@ a port of short frames drain up to 192 words in one turn rather than one frame
 per round, and the limit of 32 unsent words keeps decisions from running far
 ahead of the output, which would lengthen the waits (section 11).
 
-A port has priority while it is under buffer pressure, that is while it holds
-at least 48 of its 64 pages or at least 5 of its 16 descriptors. A port of
-maximum frames whose waits stay within section 11.5 holds at most 45 pages,
-so pages alone mark only the cases of section 11.8. Five descriptors are
-reached by a long frame with four short frames behind it, early enough for
-the short frames to leave in the turn after the long frame's (section 11.7).
+A port of maximum frames whose waits stay within section 11.5 holds at most
+45 pages, so pages alone mark only the cases of section 11.8. Five
+descriptors are reached by a long frame with four short frames behind it,
+early enough for the short frames to leave in the turn after the long frame's
+(section 11.7).
 
 A turn passes a preemptable frame over when it took no preemptable frame and
 the port's oldest preemptable frame is eligible at the pick that ends the
@@ -445,15 +469,26 @@ frames follow in that turn as the quantum allows. A turn that starts with a
 passed-over frame, also for want of an eligible express frame, gives the port
 priority at the next pick that starts a turn if its oldest express frame is
 eligible then, pressure or not, so the express frames that the preemptable
-frame held back leave in the next turn. That priority belongs to the port of
-the current turn, which comes last in the priority order. When no turn is
-open, the current port is the port of the last turn. A long preemptable frame that does not fit
-after the express frame at the start of a turn is thus passed over once, and
-the frames behind it are what bring the pressure.
+frame held back leave in the next turn. That priority is held by the port of
+the current turn, which comes last in the priority order, and it lasts for
+one turn choice only. It lapses when a ranked port or another port with
+priority takes the pick that starts the next turn, because the current turn
+then belongs to that port, and when a pick finds no eligible frame at any
+port, because the current port then becomes the round-robin pointer's port.
+The express frames then wait for the round-robin order (section 11.5). A
+long preemptable frame that does not fit after the express frame at the
+start of a turn is thus passed over once, and the frames behind it are what
+bring the pressure.
 
-The priority rule sends a port that is close to dropping a frame ahead of
-the round-robin order. Two or more ports with priority at once share the
-priority turns in order, and each waits for the others' (section 11.8).
+A link loss aborts the port's open frames (section 7.3). An aborted frame no
+longer counts as open for the ranking, so the port stays ranked for about
+24 cycles after the abort. Its pages and descriptor stay in use, and so in
+the headroom and the pressure flag, until the free engine has walked them. A
+frame that was being dropped for want of a descriptor or page when the link
+fell is aborted in the same way and is not counted in ``RX_DROPS``. The
+arbiter does not see the link. The port's complete frames stay eligible, a
+turn that it holds runs on under the rules above, and it keeps its priority,
+an owed one included, while it has an eligible frame.
 
 5.3 Decided queue
 -----------------
@@ -1035,7 +1070,8 @@ only, so this does not raise it.
 -----------------
 
 The wait of an eligible frame runs from the cycle it becomes eligible to the
-first read of its words. The words picked ahead of it are at most:
+first read of its words. While no port has priority, the words picked ahead
+of it are at most:
 
 * when it is the next frame of its port and the other ports' turns come
   first, 32 older unsent words, the rest of the current turn and two more
@@ -1043,34 +1079,54 @@ first read of its words. The words picked ahead of it are at most:
 * when it just missed its own port's full turn, 32 + 192 + 3 x 192 = 800
   words.
 
-Each frame ahead costs the reader up to 2 cycles beyond its output words, one
-for the start and one for the stored word that a strip removes. With maximum
-frames the waits are 608 + 8 = 616 cycles (7.9 us) and 800 + 10 = 810 cycles
-(10.4 us). The earlier figure of 764 cycles counted one frame of each other
-port after the one in service (4 x 191 words) and no decided frames ahead,
-but without a limit on unsent words the decided queue alone could put
-8 x 192 = 1536 words ahead of a newly eligible frame.
+The reader starts a frame in the cycle of the last read of the frame before
+(section 11.2), so each frame ahead costs it at most 1 cycle beyond its output
+words, for the stored word that a strip removes. With maximum frames the
+waits are 608 + 4 = 612 cycles (7.8 us) and 800 + 5 = 805 cycles (10.3 us).
+The earlier figure of 764 cycles counted one frame of each other port after
+the one in service (4 x 191 words) and no decided frames ahead, but without a
+limit on unsent words the decided queue alone could put 8 x 192 = 1536 words
+ahead of a newly eligible frame.
 
-These waits hold while no port has priority (section 5.2). A port with
-priority waits at most for the current turn, 32 + 192 words, when it is the
-only one, and also for the turns of the other ports with priority ahead of it
-otherwise. A port without priority waits, beyond the figures above, for the
-priority turns taken before its own. Each of them serves the backlog of a
-port under pressure, which is small for a port of short frames (5
-descriptors, about 40 words) and up to 64 pages in the cases of section 11.8.
-A port comes under pressure itself once it holds 48 pages or 5 descriptors. An express frame behind a preemptable frame that starts a turn
-under the pressure rule waits for the current turn and that frame's words,
-32 + 2 x 192 = 416 words, when no other port has priority, because the turn
-after it goes to the same port. Each other port with priority at that pick
-adds its turn.
+A ranked port (section 5.2) ends the current turn at the next pick, so when
+it is the only one it waits for the words already decided, at most 32 + 192 =
+224 words, and the pick sees its rank 2 to 3 cycles after the count that sets
+it. With several ranked ports, each waits in addition for the turns of those
+ranked before it, at most 192 words each, and the last of n ports that each
+wait with a maximum frame has 32 + 192 + (n - 1) x 192 words ahead. A port
+with priority that is not ranked waits for the current turn, the turns of the
+ranked ports and the priority turns before its own. A port without priority
+waits, beyond the figures above, for the priority turns taken before its own.
+Each of them serves the backlog of a port under pressure, which is small for
+a port of short frames (5 descriptors, about 40 words) and up to 64 pages in
+the cases of section 11.8.
+
+An express frame behind a passed-over preemptable frame W waits longer than
+the figures above, because W starts its port's next turn under pressure.
+When the port is under pressure already at the pick that ends the turn that
+passed W over, W takes the next turn and the turn after it goes to the same
+port. The express frame then waits for the current turn and W, 32 + 2 x 192
+= 416 words, when no other port has priority, and each other port with
+priority at those picks adds its turn. When the pressure comes only by the
+pick that starts the port's next round-robin turn, an express frame E2 that
+missed the current turn waits for that turn, the turns of the three other
+ports and W, 192 + 3 x 192 + 192 = 960 words, about 975 cycles (by hand).
+This is above the 805 cycles of a wait without priority, but the port holds
+at most 10 descriptors then, so no frame is lost. The priority owed after W
+lapses when a ranked port or another port with priority takes the pick that
+starts the next turn (section 5.2). E2 then waits for the words decided
+before, that port's turn and the round-robin turns of the three other
+ports, 224 + 192 + 3 x 192 = 992 words, about 1000 cycles (by hand). A port
+that is under pressure and still receiving is ranked, and it then waits as a
+ranked port does.
 
 11.6 Buffer budget
 ------------------
 
 The buffer of a port is fullest when its next frame F is a maximum express
 frame that preempted a maximum preemptable frame P after P's first fragment,
-and F waits the 616 cycles of section 11.5. The wire then carries
-616 x 1.6 = 986 bytes during the wait, which fill the buffer as below. P's
+and F waits the 612 cycles of section 11.5. The wire then carries
+612 x 1.6 = 979 bytes during the wait, which fill the buffer as below. P's
 first fragment is 1472 bytes, because 802.3br keeps the final fragment at 64
 bytes or more.
 
@@ -1089,7 +1145,7 @@ bytes or more.
      - 24
    * - Wire during the wait: gap (12), P's final fragment (8 + 60 + 4), gap
        (12), preamble (8), then the next frame
-     - 882
+     - 875
      - 14
    * - Total of 64 pages
      -
@@ -1097,16 +1153,21 @@ bytes or more.
 
 A final fragment shorter than 802.3br allows, which the block does not
 check, moves bytes from P to the next frame and gives 63 pages. Without a
-preempted frame the same wait needs F and 966 bytes of the next frame,
-24 + 16 = 40 pages.
+preempted frame the same wait needs F and 959 bytes of the next frame,
+24 + 15 = 39 pages.
 
-The table is the round-robin case. Under the pressure rule the port holds
-48 pages once the first word of P's final fragment is written, about 20
-cycles after F becomes eligible, and F is picked at the end of the current
-turn. F then waits at most about 306 cycles, during which 490 bytes of wire
-arrive: 104 of gaps, preamble and P's final fragment, and 386 of the next
-frames. Minimum frames take 5 pages of that and frames of 69 bytes 9, so the
-port holds at most 57 pages.
+The table is the round-robin case. Under the pressure rule the port holds 48
+pages once the first word of P's final fragment is written, about 20 cycles
+after F becomes eligible, and is ranked 2 to 3 cycles later. The next pick
+ends the current turn, and F follows the words already decided, at most 224.
+F then waits at most about 250 cycles (23 to be ranked, 224 words and a few
+idle cycles of the reader), during which 400 bytes of wire arrive: 104 of
+gaps, preamble and P's final fragment, and 296 of the next frames. Minimum
+frames take 4 pages of that and frames of 69 bytes 7, so the port holds 55
+pages after a wait of 250 cycles. The fourth 69-byte frame takes its second
+page about 28 cycles later, and the model of the arbitration reaches 56
+pages at its worst timing (runs record of the pressure cases), so the
+budget is 56 pages.
 
 In the earlier organisation of 32 pages of 16 words, the same case needed
 12 pages for P, 12 for F and 10 for the 153 words that arrived in the 764
@@ -1120,7 +1181,7 @@ page as soon as it has been read.
 
 A minimum frame (64 bytes) takes 52.5 cycles of wire. When such a frame is
 the next of its port and the other ports send maximum frames, it waits at most
-616 cycles and is read 9 cycles later, and in that time 12 more frames arrive,
+612 cycles and is read 9 cycles later, and in that time 12 more frames arrive,
 the last still open. The port then holds 13 of its 16 descriptors, or 14 with
 an open preemptable frame. With frame-by-frame round robin a round of three
 maximum frames (about 580 cycles) brought 11 short frames and sent one, so
@@ -1131,26 +1192,27 @@ in one turn, more than arrive in a round.
 When short frames follow a long frame L of their own port, the port is under
 pressure once L and four short frames hold 5 descriptors, about 177 cycles
 after L became eligible, because a frame takes its descriptor at its first
-word. L is then picked at the end of the current turn, within 32 + 192
-words, and read by about 630 cycles. The port stays under pressure and takes
-the next turn as well, when no other port has priority, so the short frames
-leave in the turn after L's, and the port holds at most 13 of 16
+word. L is then picked after the words already decided, at most 224, and
+read by about 177 + 224 + 192 + 5 = 598 cycles. The port stays ranked and
+takes the next turn as well when no other port is ranked before it, so the
+short frames leave right after L, and the port holds at most 13 of 16
 descriptors. A long preemptable frame L passed over once behind an express
-frame E of up to 160 words leaves in the second turn under pressure, and the
-short frames behind it leave in the third. With E, L and the short frames the
-port then holds at most 15 of 16.
+frame E of up to 160 words leaves in the port's next turn under pressure, and
+the short frames behind it leave in the turn after. With E, L and the short
+frames the port then holds at most 15 of 16. These bounds were derived with
+a whole turn ahead of the ranked port, and ending that turn early only
+shortens the waits.
 
 11.8 Limits of the budgets
 --------------------------
 
-The budgets above hold while at most one port is under buffer pressure at a
-time. The round-robin order alone leaves three cases outside them, and the
+The round-robin order alone leaves three cases outside the budgets above. The
 pressure rule covers each when its port is the only one under pressure:
 
 * Page waste. A frame of 65 to 72 stored bytes takes 2 pages for 89 to 96
-  bytes of wire. If F of section 11.6 waited 616 cycles with such frames
+  bytes of wire. If F of section 11.6 waited 612 cycles with such frames
   behind it while P is still open, the port would need 69 pages. Under
-  pressure F waits at most about 306 cycles and the port holds at most 57.
+  pressure F waits at most about 250 cycles and the port holds at most 56.
 * Short frames behind a long frame of their own port. A frame of 185 or more
   output words leaves less than 8 words of its turn, so the short frames
   behind it wait for the port's next turn. In round-robin order alone, with
@@ -1164,11 +1226,138 @@ pressure rule covers each when its port is the only one under pressure:
   Under pressure it is passed over once, and the short frames behind it need
   at most 15 descriptors.
 
-When two or more ports are under pressure at once, each waits for the
-others' turns. Two ports in the case of section 11.6 with frames of 69 bytes
-behind F can then need more than 64 pages, and a port of short frames
-behind its own long frame more than 16 descriptors. A frame that finds no page
-or descriptor is dropped and counted in ``RX_DROPS``.
+Each case has a longest wait of its key frame that its port survives alone,
+from the frame's eligibility to its first read, with 69-byte frames behind F,
+64-byte frames behind L and W, and a 64-byte express frame E ahead of W. The
+table below gives these waits from the model of the arbitration (runs record
+of the pressure cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Key frame
+     - Longest wait (cycles)
+   * - Page waste
+     - F
+     - 479
+   * - Own long frame
+     - L, then its first short frame
+     - 599, 835
+   * - Express wait
+     - W
+     - 915
+
+When several ports are in these cases at once, their key frames of 192 words
+leave one after another, and in any order the last of n key frames that
+become eligible together waits for the other n - 1. An arbitration that keeps
+the output busy may also have decided up to 32 + 192 words just before,
+because it cannot foresee an eligibility. Three ports in the page-waste case
+thus put 224 + 2 x 192 = 608 words ahead of the last F, about 611 cycles
+against the 479 it survives, and four put at least 3 x 192 = 576 words ahead
+of it even with nothing decided before, so both drop frames under any
+arbitration. A page-waste port loses about one frame per 56 cycles beyond
+the 479, so the last F of three ports can lose up to 3 frames (by hand). The
+model, whose worst timing put 549 words ahead of it, lost 2. Two ports in the page-waste case put at most 224 + 192 = 416
+words ahead of the second F, about 465 cycles with the lag of the rank and
+the reader's idle cycles, because the ranking of section 5.2 ends the current
+turn. A whole current turn of short frames, as the earlier rule allowed,
+could make it about 500 cycles.
+
+The same 608 words stand ahead of the last key frame when two ports are in
+the page-waste case and one in the own-long-frame case. F survives 479 cycles
+and L 599, so this set also drops frames under any arbitration, and when L
+leaves last its port runs out of descriptors (by hand). The model held the
+set at 16 descriptors with 62 cycles of margin in its demand bound (runs
+record of the pressure cases), but the 12 cycles by which L overruns lie
+within the error of the model's lags.
+
+The express-wait case depends on the size of the express frame E ahead of W,
+which is a 64-byte frame in the model. When two ports each hold an express
+frame E of 160 words that preempted W, with 64-byte frames behind W at line
+rate and the other ports sending maximum frames, each W must follow its own
+E, because a turn takes express frames first and passes W over only once.
+With a 192-word frame of another port decided just before, the last W has at
+least 224 + 160 + 160 + 192 = 736 words ahead of it in any order, while it
+must be read by about 613 cycles. About 5 frames are lost, and losses start
+once both E are about 95 words or longer (by hand). With E of 192 words, as
+when a maximum express frame M cuts a long frame L with short frames behind
+it, the last of n such ports has at most 224 + (2n - 1) x 192 words ahead of
+its W, 800, 1184 and 1568 words for two, three and four ports. A port loses
+one 64-byte frame per 52.5 cycles beyond the 613, so each port loses at most
+4, 11 and 19 frames and the set at most 8, 33 and 76 (by hand).
+
+With the other ports sending maximum frames and a 64-byte E, the model holds
+every set of two ports in these cases, and of three ports the sets of page
+waste with express wait twice, own long frame with express wait twice, and
+express wait three times. Their fullest ports reach 62 pages (two ports in
+the page-waste case) and 16 descriptors. A mix with a longer E on a single
+express-wait port was not modelled.
+
+The sets in the table below can still drop frames, counted in ``RX_DROPS`` of
+the port named. The counts are the model's at the worst timing it found
+unless marked by hand. The last column says whether an arbitration that
+keeps the requirements (express first within a port's turn, whole frames and
+at most 32 unsent words) can hold the set. It reads "none" where the words
+ahead of the last key frame, or a negative margin in the model's demand
+bound with 225 cycles decided, rule out every order, and "open" where
+neither settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 26 18
+
+   * - Ports under pressure at once
+     - Frames dropped
+     - Figure
+     - Held by a rule
+   * - Three, all in the page-waste case
+     - 2 in the model, up to 3 by hand, on the port whose F leaves last
+     - 608 words ahead of the last F (by hand), 64 pages
+     - None
+   * - Three: page waste twice, own long frame
+     - Up to 3 by hand, on the port whose key frame leaves last
+     - 608 words ahead of the last key frame (by hand), 64 pages or 16
+       descriptors
+     - None
+   * - Two or more in the express-wait case, with E of about 95 words or
+       more
+     - About 5 with two ports and E of 160 words; with E of 192 words at
+       most 8, 33 and 76 for two, three and four ports (by hand)
+     - 736 words ahead of the last W with E of 160 words, 800 to 1568
+       words with E of 192 words (by hand)
+     - None
+   * - Three: page waste twice, express wait
+     - Up to 1, on the express-wait port
+     - 16 descriptors
+     - Open, the clairvoyant arbiter of the model held it
+   * - Three: page waste, own long frame twice
+     - Up to 1, on an own-long-frame port
+     - 16 descriptors
+     - Open, the clairvoyant arbiter held it
+   * - Three: page waste, own long frame, express wait
+     - Up to 3, on the own-long-frame and express-wait ports
+     - 16 descriptors
+     - Open, the clairvoyant arbiter held it
+   * - Three: own long frame three times
+     - Up to 1, on an own-long-frame port
+     - 16 descriptors, demand margin of -8 cycles
+     - Open, the margin lies within the error of the model
+   * - Three: own long frame twice, express wait
+     - Up to 1, on an own-long-frame port
+     - 16 descriptors
+     - Open, the clairvoyant arbiter dropped a frame as well
+   * - Four, any mix
+     - Up to 8, on any of them
+     - At least 576 words ahead of the last key frame
+     - None, except open for the five sets with one or two page-waste ports
+       and an express-wait port
+
+A frame that finds no page or descriptor is dropped whole and counted in
+``RX_DROPS`` of its port. It never reaches the output, and because the
+arbiter sees it only as a frame that never becomes eligible, it changes
+neither the order nor the buffers of the other ports.
 
 11.9 Measured figures
 ---------------------
