@@ -1,0 +1,477 @@
+.. ============================================================================
+.. pressure_bench.rst - Bench runs of several ports under buffer pressure
+.. ============================================================================
+
+Bench runs of several ports under buffer pressure
+=================================================
+
+The three budget runs of the testbench take the plusarg ``+several_ports``.
+With it, each run first makes its single-port episodes and report as before,
+then drives its case on two, three and four ports under pressure at once and
+in one mix with another case, at full line rate. The bench change is
+``eco/frer_tb.patch`` and the run list ``eco/frer_design.patch``. All figures
+below are from ``make sim`` with the patched testbench on the frozen RTL of
+commit 9ce0b00f9dd3c8de61908a8459d395d77b81040f.
+
+1. Run lines
+------------
+
+The run list keeps twelve lines. The three budget lines carry the new
+plusarg and hold the groups below, in the order given. A group is one case
+on a set of ports, and its episodes follow each other on the lines as in the
+single-port runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run line
+     - Groups after the single-port episodes
+   * - ``+test=page_waste +several_ports``
+     - ``page_waste`` on 2, 3 and 4 ports, and ``page_waste_own_long_frame``
+       on 3 ports
+   * - ``+test=own_long_frame +several_ports``
+     - ``own_long_frame`` on 2, 3 and 4 ports, and
+       ``own_long_frame_express_wait`` on 4 ports
+   * - ``+test=express_wait +several_ports``
+     - ``express_wait`` on 2, 3 and 4 ports, and
+       ``express_wait_page_waste`` on 3 ports
+
+Without the plusarg the three runs are unchanged. The twelve former run
+lines gave the same log on the patched and the frozen testbench, apart from
+the simulator's time report, and all end with BENCH PASS.
+
+2. Patterns
+-----------
+
+A pressured port builds its case as in the single-port run, with the frame
+that opens the case ending at line word 1680 of the episode (a line word is
+2 bytes, 16 ns or 1.25 core cycles):
+
+* page waste: first fragment of P (1472 bytes), maximum express frame F,
+  then express frames of one size for 560 line words while P is open, then
+  P's final fragment,
+* own long frame: maximum express frame M inside the long preemptable frame
+  L, then 64-byte preemptable frames for 1800 line words,
+* express wait: maximum preemptable frame W, then a 64-byte express frame
+  after every two preemptable frames of one size for 2400 line words.
+
+The other ports are loaded with maximum frames. One frame, the current
+turn, is picked just before the pressured ports' frames become eligible, so
+that every pressured port comes under pressure by the choice after that
+turn. In the page waste and own long frame groups the current turn is a
+maximum frame of port 1. It ends 30 line words ahead, behind E3 of port 3
+(146 or 150 line words ahead) as in ``page_waste``, when port 3 is free, and
+16 line words ahead otherwise. In the express wait groups the free ports
+complete an express frame with its preempted frame as in ``express_wait``,
+and port 3's express frame is the current turn. When the port of the current
+turn is under pressure itself, all four ports end their cases together and
+the first key frame to leave is the current turn. The groups are listed in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 16 22
+
+   * - Group
+     - Pressured ports
+     - Current turn
+     - Sizes (bytes)
+   * - ``page_waste_2ports``
+     - 0, 2
+     - port 1
+     - 69, 133, 197
+   * - ``page_waste_3ports``
+     - 0, 2, 3
+     - port 1
+     - 69, 133, 197
+   * - ``page_waste_4ports``
+     - 0 to 3
+     - first F
+     - 69, 133, 197
+   * - ``page_waste_own_long_frame_3ports``
+     - 0, 2 page waste, 3 own long frame
+     - port 1
+     - 69, 133
+   * - ``own_long_frame_2ports``
+     - 0, 2
+     - port 1
+     - 64, 64
+   * - ``own_long_frame_3ports``
+     - 0, 2, 3
+     - port 1
+     - 64
+   * - ``own_long_frame_4ports``
+     - 0 to 3
+     - first M
+     - 64
+   * - ``own_long_frame_express_wait_4ports``
+     - 1, 2 own long frame, 0, 3 express wait
+     - first M or W
+     - 197, 69
+   * - ``express_wait_2ports``
+     - 0, 1
+     - port 3
+     - 197, 69
+   * - ``express_wait_3ports``
+     - 0, 1, 2
+     - port 3
+     - 197, 69
+   * - ``express_wait_4ports``
+     - 0 to 3
+     - first W
+     - 197, 69
+   * - ``express_wait_page_waste_3ports``
+     - 0, 1 express wait, 2 page waste
+     - port 3
+     - 69
+
+The frozen RTL serves the pressured ports in port order after the current
+one. With two page waste ports the last F then has 32 unsent words, the
+current turn and the other F ahead of it, 32 + 2 x 192 = 416 words, the
+longest order for two ports. With three it has the rest of the current turn
+and two F, and with four the three other F, 3 x 192 = 576 words. The
+longest order for three ports, 32 + 3 x 192 = 608 words, is not reached,
+because the pressured ports' lines carry their own P and F for 1526 line
+words before F ends, so no older frame is left unsent when the current turn
+is picked.
+
+3. Checks
+---------
+
+Every frame is checked by the scoreboard as in the other runs, for content,
+length, duplicates and order within its port and class. After each group
+the bench drains the block and applies the checks below. A run fails on any
+miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Requirement
+   * - Setup
+     - Every pressured port other than that of the current turn sends its
+       key frame after the current turn. The frame that brings its pressure
+       is complete 30 cycles before the choice after that turn (32 unsent
+       words). In page waste this is the first small frame, whose first
+       buffer word takes the 48th page, so 24 line bytes of it are enough.
+       The smallest margin is ``setup_slack_cycles``, and misses are counted
+       in ``missed_alignment``.
+   * - Drops counted
+     - The frames of each port missing at the output equal the rise of its
+       ``RX_DROPS``, so every loss is a whole frame that the block counted.
+   * - Drops allowed
+     - In every episode, drops stay on the ports and within the count that
+       the drop table gives. The most in one episode is
+       ``dropped_frames_episode_most``. Drops on every other port are summed
+       in ``dropped_frames_held``, which must be 0.
+   * - Room
+     - A port with a drop reached 64 pages (``PAGE_PEAK``) or 17 frames held,
+       which is 16 descriptors and the refused frame.
+   * - Loaded ports
+     - A frame of a loaded port waits at most 810 cycles from its last line
+       word, after the output cycles of the pressured ports' frames during
+       its wait are taken out, with 2 cycles for each such frame.
+   * - Run totals
+     - Once the dropped frames are known, the receive and recovery counters
+       match the model and no other frame is missing.
+
+The drop table is taken from Clatskanie-FRER specification, section 11.8,
+as revised with the ranking of section 5.2. Every set of two ports is held,
+and so are the sets of three ports in this bench other than three page waste
+ports and three own long frame ports: page waste twice with own long frame,
+express wait twice with page waste, and express wait three times. Three page
+waste ports may drop up to 2 frames on the port whose F leaves last, three
+own long frame ports up to 1, and four ports in any mix up to 8. The counts
+are per occurrence of the set, so the bench applies them to each episode.
+The table in the testbench is given below, and every group that it does not
+list must not drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 18 14 22
+
+   * - Case
+     - Ports
+     - May drop
+     - Drops per episode
+     - Spread
+   * - ``page_waste``
+     - 3
+     - 0, 2, 3
+     - 2
+     - port of the last F
+   * - ``page_waste``
+     - 4
+     - 0 to 3
+     - 8
+     - any port
+   * - ``own_long_frame``
+     - 3
+     - 0, 2, 3
+     - 1
+     - any port
+   * - ``own_long_frame``
+     - 4
+     - 0 to 3
+     - 8
+     - any port
+   * - ``own_long_frame_express_wait``
+     - 4
+     - 0 to 3
+     - 8
+     - any port
+   * - ``express_wait``
+     - 4
+     - 0 to 3
+     - 8
+     - any port
+
+4. Results on the frozen RTL
+----------------------------
+
+The table below gives each group's figures per port, in the order ports 0 /
+1 / 2 / 3. Peak pages are ``PAGE_PEAK``, restarted at the start of the
+group. Frames held are the bench estimate of the descriptors in use
+(``frames_held_peak``), which also counts a refused frame. Drops are the
+frames missing at the output, which equalled ``RX_DROPS`` on every port, and
+the most in one episode on the ports that may drop is given beside them. The
+wait is the longest from the last line word to the first output word of F,
+of a port's first short frame or of W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 14 8 8 10
+
+   * - Group
+     - Peak pages
+     - Frames held
+     - Drops
+     - Most in an episode
+     - Held drops
+     - Wait (cycles)
+   * - ``page_waste_2ports``
+     - 61 / 25 / 54 / 48
+     - 14 / 2 / 12 / 3
+     - 0 / 0 / 0 / 0
+     - 0
+     - 0
+     - 425
+   * - ``page_waste_3ports``
+     - 64 / 25 / 54 / 60
+     - 13 / 2 / 14 / 14
+     - 2 / 0 / 0 / 0
+     - 2
+     - 0
+     - 589
+   * - ``page_waste_4ports``
+     - 64 / 64 / 64 / 61
+     - 13 / 14 / 14 / 15
+     - 2 / 1 / 0 / 0
+     - 2
+     - 0
+     - 608
+   * - ``page_waste_own_long_frame_3ports``
+     - 64 / 45 / 54 / 54
+     - 13 / 2 / 14 / 17
+     - 2 / 0 / 0 / 13
+     - 0
+     - 15
+     - 1137
+   * - ``own_long_frame_2ports``
+     - 55 / 46 / 51 / 55
+     - 17 / 2 / 17 / 3
+     - 16 / 0 / 4 / 0
+     - 0
+     - 20
+     - 1226
+   * - ``own_long_frame_3ports``
+     - 58 / 47 / 51 / 54
+     - 17 / 2 / 17 / 17
+     - 14 / 0 / 9 / 11
+     - 34
+     - 0
+     - 1530
+   * - ``own_long_frame_4ports``
+     - 51 / 55 / 58 / 47
+     - 17 / 17 / 17 / 17
+     - 15 / 18 / 21 / 13
+     - 67
+     - 0
+     - 1875
+   * - ``own_long_frame_express_wait_4ports``
+     - 53 / 51 / 51 / 48
+     - 17 / 17 / 17 / 17
+     - 11 / 15 / 9 / 8
+     - 34
+     - 0
+     - 1268
+   * - ``express_wait_2ports``
+     - 35 / 39 / 51 / 55
+     - 13 / 15 / 3 / 3
+     - 0 / 0 / 0 / 0
+     - 0
+     - 0
+     - 628
+   * - ``express_wait_3ports``
+     - 34 / 39 / 44 / 53
+     - 14 / 16 / 17 / 3
+     - 0 / 0 / 3 / 0
+     - 0
+     - 3
+     - 805
+   * - ``express_wait_4ports``
+     - 37 / 42 / 41 / 30
+     - 17 / 17 / 12 / 17
+     - 3 / 6 / 0 / 0
+     - 9
+     - 0
+     - 665
+   * - ``express_wait_page_waste_3ports``
+     - 36 / 42 / 54 / 53
+     - 15 / 17 / 9 / 3
+     - 0 / 1 / 0 / 0
+     - 0
+     - 1
+     - 682
+
+Every group met its setup, with margins of 87 to 144 cycles, and every frame
+of a loaded port stayed within its bound (at most 538 cycles against 810).
+The page waste ports drop from three ports on, after the last F has waited
+589 to 608 cycles, and stay within the table. The own long frame ports run
+out of descriptors with two ports already, 4 to 21 frames per port, and the
+express wait ports with three or four ports and in both mixes. Drops on
+held ports fail four groups. The count per episode fails
+``own_long_frame_3ports`` (34 against 1) and the three four-port groups with
+own long frame or express wait ports (up to 67 against 8).
+
+The run verdicts on the frozen RTL are given below. The three failures are
+the expected result until the arbitration holds the several-port cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Run line
+     - Verdict
+     - Failing checks
+   * - ``+test=page_waste +several_ports``
+     - BENCH FAIL
+     - 15 held drops in ``page_waste_own_long_frame_3ports``
+   * - ``+test=own_long_frame +several_ports``
+     - BENCH FAIL
+     - 20 held drops in ``own_long_frame_2ports``, 34 drops in an episode
+       against 1 in ``own_long_frame_3ports``, 67 and 34 against 8 in the
+       four-port groups
+   * - ``+test=express_wait +several_ports``
+     - BENCH FAIL
+     - 3 and 1 held drops in ``express_wait_3ports`` and
+       ``express_wait_page_waste_3ports``, 9 drops in an episode against 8
+       in ``express_wait_4ports``
+   * - The other nine lines
+     - BENCH PASS
+     -
+
+For example::
+
+    run own_long_frame: own_long_frame_3ports dropped frame 434 (port 0, preemptable, 64 bytes, ...), line cycles 33534 to 33578
+    BENCH FAIL at 459463.9 ns (core cycle 35896): own_long_frame_3ports: episode 1 dropped 34 frames, 1 allowed
+
+5. Bench time
+-------------
+
+The groups add about 120,000 core cycles to the three runs, as in the table
+below. At the rate of sign-off's bench check for ``page_waste`` (141,842
+cycles in 4.4 s) that is about 4 s on top of its 25.1 s for twelve runs,
+within its 40 s. On the build machine, whose load average was about 23,
+``make sim`` took 21.6 and 24.2 s for the twelve former run lines and 24.8
+and 25.1 s for the patched ones, so the difference is within the noise of
+the machine there. The sign-off bench check was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Core cycles without the plusarg
+     - Core cycles with it
+   * - ``page_waste``
+     - 141,842
+     - about 185,500
+   * - ``own_long_frame``
+     - 20,152
+     - about 54,100
+   * - ``express_wait``
+     - 18,636
+     - about 61,600
+
+6. Bad inputs
+-------------
+
+Each new check was seen to fail on a scratch copy of the testbench, which was
+not kept:
+
+* Setup. Port 1's current frame moved to end 60 line words after the
+  pressured ports' frames. ``missed_alignment_page_waste_2ports`` was 3, with
+  ``pattern: page_waste_2ports sent frame 830 (port 0, express, 1536 bytes,
+  ...) ahead of frame 860 (port 1, express, 1536 bytes, ...)``. The margin
+  part failed on a first version of the bench, which took the end of the
+  first 197-byte frame as the start of page waste pressure: ``completed
+  frame 1065 (port 0, express, 197 bytes, ...) 12 cycles too late for the
+  choice``.
+* Drops counted. One delivered frame of each own long frame group was
+  marked as missing: ``own_long_frame_2ports: port 0 lost 17 frames and
+  RX_DROPS counted 16``.
+* Drops allowed. The held drops and the count per episode fail on the
+  frozen RTL itself, as listed in section 4. The port of the last F was
+  taken from the first F instead: ``page_waste_3ports: 2 frames dropped on
+  ports that must hold them``.
+* Drop table. A port list of ``0,1,2;3`` in an earlier layout of the table,
+  and a spread of ``lost`` in the final one. Each look-up failed, for
+  example with the line below::
+
+      drop table: cannot read "express_wait                      4     0,1,2,3      8    lost"
+
+* Room. The bounds raised to 65 pages and 18 frames held: ``port 2 dropped
+  4 frames with at most 51 pages and 17 frames held``.
+* Loaded ports. The bound lowered to 200 cycles: ``frame 315 (port 3,
+  preemptable, 1536 bytes, ...) waited 322 cycles beyond the pressured
+  ports' turns, more than 200``.
+* Run totals. The model left without one dropped frame: ``frame 242 (port 0,
+  preemptable, 64 bytes, ...) never came out``.
+
+The setup, counted, room, loaded-port and run-total checks were seen to fail
+on the bench before the drop table took its final layout, and their code did
+not change after that.
+
+7. Not checked
+--------------
+
+The descriptors in use are not visible at the pins. The frames held are a
+bench estimate, which counts a frame from its first line word and also
+counts a refused frame, so the room check takes 17 as a full set of 16
+descriptors. A drop with 16 frames held and fewer than 64 pages would fail
+that check even if the estimate was one frame late.
+
+The waits of the pressured ports are printed but not bounded. Section 11.5
+now gives the last of n ranked ports 32 + 192 + (n - 1) x 192 words ahead,
+which could bound the key frames, but the bench does not check it. The
+loaded ports' bound is the longest wait without priority of section 11.5
+once the pressured ports' output is taken out, which is loose.
+
+The setup check proves that the pressured ports came under pressure by the
+choice after the current turn. It does not check the order of the priority
+turns, which is left to the arbitration under test. The turn choices are
+estimated from the output with an eligibility lag of 30 cycles, not
+observed. The patterns were timed for the frozen arbitration, and under the
+ranking of section 5.2 the current turn can end earlier, which shortens the
+waits.
+
+Only the page waste sizes 69, 133 and 197 bytes and the express wait sizes
+197 and 69 bytes are run, to keep the bench time low.
+
+The single-port runs keep their bounds of 306 cycles for F, 57 pages and
+630 cycles for L. The revised sections 11.6 to 11.8 give about 250 cycles,
+55 or 56 pages and 603 cycles under the ranking, and those runs were not
+changed to them.
