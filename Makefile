@@ -9,7 +9,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
+.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-eco-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
 all: eco
 
 # ------------------------------------------------------------------------------
@@ -57,17 +57,22 @@ sim: $(BUILD)/sim/frer_sim
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?= --record
 
-# Sign-off of the ECO layout, then the project's own checks on it. Every
-# step runs, and the target fails if any of them failed. The link-drop run
-# reads the parasitics that sign-off extracts, so it comes after it.
-signoff: eco
-	@status=0; \
-	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer || status=1; \
-	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_SOURCE="--netlist $(FLOW_BUILD)/eco/frer.v" \
-	  SCAN_FLUSH_DIR=$(BUILD)/scan_flush_eco || status=1; \
-	$(MAKE) --no-print-directory reset-check || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory link-drop-timing || status=1; \
+# Sign-off of the release 1.1 layout and of the arbiter ECO on it, side by
+# side, then the project's own checks on the ECO layout. Every step runs, and
+# the target fails if any of them failed. The clock report and the link-drop
+# run read the parasitics that sign-off extracts, so they come after it.
+signoff: eco functional-eco
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
+	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
+	signoff run signoff/frer_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer_eco \
+	  > $(BUILD)/signoff/frer_eco.log 2>&1 & change=$$!; \
+	wait $$release || status=1; wait $$change || status=1; \
+	for name in frer frer_eco; do echo "== signoff $$name"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/$$name.log | tail -n 40; done; \
+	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
+	$(MAKE) --no-print-directory eco-reset-check || status=1; \
+	$(MAKE) --no-print-directory eco-clock-report || status=1; \
+	$(MAKE) --no-print-directory eco-link-drop-timing || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -104,7 +109,7 @@ readme-picture: eco
 # ------------------------------------------------------------------------------
 
 CI_DIR    = $(BUILD)/ci
-CI_CHECKS = ci-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
+CI_CHECKS = ci-function ci-eco-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
@@ -124,6 +129,10 @@ ci:
 
 ci-function:
 	signoff run signoff/frer.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_DIR)/function
+
+# The arbiter ECO's description and bench, on the patched copies
+ci-eco-function: eco-source
+	signoff run signoff/frer_eco.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/eco_function
 
 # The bench with the checks bound into the RTL, which sign-off's own bench
 # runs cannot hold
@@ -158,6 +167,7 @@ ci-reset: reset-check
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/functional_eco.mk
 include flow/handoff.mk
 include model/model.mk
 

@@ -2,10 +2,12 @@
 # handoff.mk - Views handed to chip integration
 # =============================================================================
 
-HANDOFF_DIR      = $(BUILD)/handoff
-HANDOFF_ODB      = $(FLOW_RESULTS)/7_eco.odb
-HANDOFF_DEF      = $(FLOW_BUILD)/eco/frer.def
-HANDOFF_LAYOUT   = $(FLOW_STAMPS)/eco
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_ODB     ?= $(FLOW_RESULTS)/7_eco.odb
+HANDOFF_SOURCE  ?= $(FLOW_BUILD)/eco
+HANDOFF_DEF      = $(HANDOFF_SOURCE)/frer.def
+HANDOFF_LAYOUT  ?= $(FLOW_STAMPS)/eco
+HANDOFF_CHAINS  ?= $(FLOW_RESULTS)/3_scan_chains.txt
 HANDOFF_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 3
 HANDOFF_PYTHON  ?= $(FLOW_PYTHON)
@@ -71,11 +73,11 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF_SLACK)
 # and its netlist is the one that sign-off judged
 $(HANDOFF_DIR)/frer.gds: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_BUILD)/eco/frer.gds $@
+	cp $(HANDOFF_SOURCE)/frer.gds $@
 
 $(HANDOFF_DIR)/frer.v: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_BUILD)/eco/frer.v $@
+	cp $(HANDOFF_SOURCE)/frer.v $@
 
 $(HANDOFF_DIR)/frer.lef $(HANDOFF_DIR)/frer_pg.v &: $(HANDOFF_LAYOUT) flow/scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -178,7 +180,7 @@ HANDOFF_FIGURES_DIR    = $(HANDOFF_DIR)/figures
 
 handoff-figures: handoff
 	@mkdir -p $(HANDOFF_FIGURES_DIR)
-	@chains=$(FLOW_RESULTS)/3_scan_chains.txt; \
+	@chains=$(HANDOFF_CHAINS); \
 	for corner in $(HANDOFF_FIGURE_CORNERS); do for mode in func shift; do \
 	  HANDOFF_LIBS="$(HANDOFF_CELLS)$$corner.lib $(HANDOFF_SRAM_LIBS)" HANDOFF_ODB=$(HANDOFF_ODB) \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/frer_$$corner.spef HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \

@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_cones.py - Changed register cones between two synthesized netlists
+# =============================================================================
+
+import argparse
+import hashlib
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"__(s?e?df|dl|sdl|dlclkp|sdlclkp)[a-z]*_\d+$")
+TIE        = re.compile(r"__conb_\d+$")
+MACRO      = re.compile(r"^sky130_sram_")
+
+
+# -----------------------------------------------------------------------------
+# Liberty pin directions
+# -----------------------------------------------------------------------------
+
+def read_directions(paths, functions):
+    directions = {}
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                    directions.setdefault(cell, {})
+                    continue
+                found = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if found and cell:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+                if found and cell and pin:
+                    directions[cell][pin] = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and cell and pin:
+                    expression = found.group(1).replace("!", "~").replace("+", "|").replace("*", "&")
+                    functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}/{pin}", "eval")
+    return directions
+
+
+# -----------------------------------------------------------------------------
+# Flat gate netlist
+# -----------------------------------------------------------------------------
+
+def unescape(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path, assigns=False):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", text, flags=re.M):
+        for name in names.split(","):
+            name = unescape(name)
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    instances = {}
+    cell_pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", flags=re.M | re.S)
+    for master, name, body in cell_pattern.findall(text):
+        pins = {}
+        for pin, bus, net in re.findall(r"\.(\w+)\s*\(\s*(?:\{([^}]*)\}|(\\\S+\s|[^()\s{]*))\s*\)", body):
+            if bus:
+                bits = [unescape(bit) for bit in re.findall(r"\\\S+\s|[^,\s]+", bus)]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+                continue
+            net = unescape(net)
+            if net:
+                pins[pin] = net
+        instances[unescape(name)] = (master, pins)
+    if not assigns and re.search(r"^\s*assign\s", text, flags=re.M):
+        sys.exit("eco_cones: the netlist has assign statements, which this script does not read")
+    return ports, instances
+
+
+def read_assigns(path):
+    text = open(path).read()
+    return {unescape(left): unescape(right) for left, right in
+            re.findall(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;", text, flags=re.M)}
+
+
+class Netlist:
+    def __init__(self, path, directions, functions, assigns=False):
+        self.ports, self.instances = read_netlist(path, assigns)
+        self.directions = directions
+        self.functions = functions
+        self.driver = {}
+        for name, direction in self.ports.items():
+            if direction == "input":
+                self.driver[name] = ("port", name, None)
+        for name, (master, pins) in list(self.instances.items()):
+            if master not in directions and assigns and not pins:
+                del self.instances[name]
+                continue
+            if master not in directions:
+                sys.exit(f"eco_cones: no Liberty cell {master}")
+            for pin, net in pins.items():
+                if self.direction(master, pin) == "output":
+                    self.driver[net] = ("cell", name, pin)
+        self.memo = {}
+
+    def kind(self, name):
+        master = self.instances[name][0]
+        if MACRO.match(master):
+            return "macro"
+        if SEQUENTIAL.search(master):
+            return "register"
+        if TIE.search(master):
+            return "tie"
+        return "logic"
+
+    def direction(self, master, pin):
+        return self.directions[master].get(pin, self.directions[master].get(pin.split("[")[0]))
+
+    def inputs(self, name):
+        master, pins = self.instances[name]
+        return sorted((pin, net) for pin, net in pins.items() if self.direction(master, pin) == "input")
+
+    # Function of a net as its values under random values of the leaves:
+    # registers, ports and macro outputs, named alike in both netlists.
+    # Equal values stand for equal functions, which the equivalence check
+    # of sign-off then proves for the whole netlist.
+    def signature(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            source = self.driver.get(top)
+            if source is None:
+                self.memo[top] = leaf(f"undriven:{top}")
+                stack.pop()
+                continue
+            kind, name, pin = source
+            if kind == "port":
+                self.memo[top] = leaf(f"port:{name}")
+                stack.pop()
+                continue
+            cell_kind = self.kind(name)
+            if cell_kind in ("register", "macro"):
+                self.memo[top] = leaf(f"{cell_kind}:{name}/{pin}")
+                stack.pop()
+                continue
+            master = self.instances[name][0]
+            missing = [inet for _, inet in self.inputs(name) if inet not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = self.functions.get(master, {}).get(pin)
+            if function is None:
+                sys.exit(f"eco_cones: no Liberty function for {master}/{pin}")
+            values = {p.split("[")[0]: self.memo[n] for p, n in self.inputs(name)}
+            self.memo[top] = eval(function, {}, values) & MASK
+            stack.pop()
+        return self.memo[net]
+
+
+WIDTH = 512
+MASK  = (1 << WIDTH) - 1
+
+
+def leaf(name):
+    digest = b"".join(hashlib.sha256(f"{name}/{part}".encode()).digest() for part in range(WIDTH // 256))
+    return int.from_bytes(digest, "big") & MASK
+
+
+# -----------------------------------------------------------------------------
+# Comparison
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", help="netlist the layout was built from")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist written from the layout")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--output", help="Tcl file of the changes")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the layout's register inputs with the changed netlist")
+    args = parser.parse_args()
+
+    functions = {}
+    directions = read_directions(args.liberty, functions)
+    if args.check:
+        sys.exit(check(args, directions, functions))
+    if not args.old or not args.output:
+        sys.exit("eco_cones: --old and --output are needed")
+    old = Netlist(args.old, directions, functions)
+    new = Netlist(args.new, directions, functions)
+    layout_ports, layout = read_netlist(args.layout, assigns=True)
+
+    if set(old.ports) != set(new.ports):
+        sys.exit("eco_cones: the ports differ, which this script does not handle")
+
+    # Endpoints whose function changed: register and macro inputs, outputs
+    endpoints = []
+    changed_registers = []
+    new_registers = []
+    for name in sorted(new.instances):
+        kind = new.kind(name)
+        if kind not in ("register", "macro"):
+            continue
+        if name not in old.instances:
+            if kind == "macro":
+                sys.exit(f"eco_cones: new macro {name}")
+            new_registers.append(name)
+            continue
+        if name not in layout:
+            sys.exit(f"eco_cones: {name} is in the old netlist but not in the layout")
+        for pin, net in new.inputs(name):
+            old_net = old.instances[name][1].get(pin)
+            if old_net is None or old.signature(old_net) != new.signature(net):
+                endpoints.append((name, pin, net))
+                if name not in changed_registers:
+                    changed_registers.append(name)
+    removed_registers = sorted(n for n in old.instances if old.kind(n) == "register" and n not in new.instances)
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and old.signature(port) != new.signature(port):
+            endpoints.append(("port", port, port))
+
+    # Whole cones, from each endpoint back to registers, ports and macros.
+    # Each new gate and net gets a name of the ECO's own.
+    cells = {}
+    nets = {}
+
+    def source(net):
+        kind, name, pin = new.driver.get(net, (None, None, None))
+        if kind is None:
+            sys.exit(f"eco_cones: undriven net {net} in a changed cone")
+        if kind == "port":
+            return f"port {name}"
+        cell_kind = new.kind(name)
+        if cell_kind in ("register", "macro"):
+            return f"pin {name}/{pin}"
+        if net not in nets:
+            nets[net] = f"eco_net_{len(nets)}"
+            cells[name] = None
+            cells[name] = [(p, source(n)) for p, n in new.inputs(name)]
+        return f"net {nets[net]}"
+
+    sys.setrecursionlimit(100000)
+    connections = []
+    for name, pin, net in endpoints:
+        connections.append((name, pin, source(net)))
+    new_connections = []
+    for name in new_registers:
+        master, pins = new.instances[name]
+        for pin, net in new.inputs(name):
+            if pin == "CLK" or pin == "GATE":
+                sibling = sorted(n for n, (m, p) in new.instances.items()
+                                 if n != name and n in layout and p.get(pin) == net)
+                if not sibling:
+                    sys.exit(f"eco_cones: no placed register shares the clock of {name}")
+                new_connections.append((name, pin, f"clock {sibling[0]}"))
+            else:
+                new_connections.append((name, pin, source(net)))
+
+    # Tcl data for the layout step
+    with open(args.output, "w") as out:
+        out.write("# Changes from the synthesized netlist of the changed RTL, written by eco_cones.py\n")
+        out.write(f"# {len(changed_registers)} changed registers, {len(new_registers)} new, "
+                  f"{len(removed_registers)} removed, {len(cells)} gates\n\n")
+        out.write("set eco_removed_registers {\n")
+        for name in removed_registers:
+            out.write(f"  {{{name}}}\n")
+        out.write("}\n\nset eco_new_registers {\n")
+        for name in new_registers:
+            master, pins = new.instances[name]
+            outputs = " ".join(f"{{{pin} {{{net}}}}}" for pin, net in sorted(pins.items())
+                               if new.direction(master, pin) == "output")
+            out.write(f"  {{{{{name}}} {master} {outputs}}}\n")
+        out.write("}\n\nset eco_gates {\n")
+        outputs = {}
+        for net, eco_net in nets.items():
+            outputs.setdefault(new.driver[net][1], []).append((new.driver[net][2], eco_net))
+        for name, inputs in cells.items():
+            master = new.instances[name][0]
+            terms = " ".join(f"{{{p} {{{s}}}}}" for p, s in [(p, f"net {n}") for p, n in outputs[name]] + inputs)
+            out.write(f"  {{{master} {terms}}}\n")
+        out.write("}\n\nset eco_connections {\n")
+        for name, pin, src in connections + new_connections:
+            out.write(f"  {{{{{name}}} {pin} {{{src}}}}}\n")
+        out.write("}\n")
+
+    print(f"eco_cones: {len(changed_registers)} changed registers, {len(new_registers)} new, "
+          f"{len(removed_registers)} removed; {len(endpoints)} endpoints, {len(cells)} new gates")
+    for name in changed_registers + new_registers:
+        print(f"  register {name}")
+    for name in removed_registers:
+        print(f"  removed {name}")
+    for name, pin, net in endpoints:
+        if name == "port":
+            print(f"  output {pin}")
+
+
+# Every register input, clock and scan pins aside, and every output but the
+# scan outputs, under the same random leaf values in both netlists
+def check(args, directions, functions):
+    new = Netlist(args.new, directions, functions)
+    layout = Netlist(args.layout, directions, functions, assigns=True)
+    for left, right in read_assigns(args.layout).items():
+        layout.driver.setdefault(left, layout.driver.get(right))
+    compared = 0
+    differ = []
+    for name in sorted(new.instances):
+        if new.kind(name) not in ("register", "macro"):
+            continue
+        if name not in layout.instances:
+            differ.append(f"{name} missing")
+            continue
+        for pin, net in new.inputs(name):
+            if pin in ("CLK", "GATE"):
+                continue
+            compared += 1
+            layout_net = layout.instances[name][1].get(pin)
+            if layout_net is None or new.signature(net) != layout.signature(layout_net):
+                differ.append(f"{name}/{pin}")
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and not port.startswith("scan_out"):
+            compared += 1
+            if new.signature(port) != layout.signature(port):
+                differ.append(port)
+    print(f"eco_cones: {compared} register inputs and outputs compared, {len(differ)} differ")
+    for item in differ[:40]:
+        print(f"  differs {item}")
+    return 1 if differ else 0
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_frozen.py - Frozen table of the ECO sign-off from the two layouts
+# =============================================================================
+
+import argparse
+import re
+import sys
+
+HEADER = """\
+# ==============================================================================
+# frer_eco_frozen.toml - Cells the arbiter ECO takes out, moves or adds as sinks
+# ==============================================================================
+
+# Written by flow/scripts/eco_frozen.py from the release 1.1 DEF and the ECO
+# DEF (make eco-frozen); sign-off's rebuilt check holds it equal to a fresh
+# copy.
+"""
+
+# Fill, taps and decaps are placed anew around the ECO's cells
+PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_\d+$")
+FLOP     = re.compile(r"__(s?e?df|dl)[a-z]*_\d+$")
+
+
+def components(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    cells = {}
+    for entry in text[start:end].split(";")[1:]:
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, flags=re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        cells[name.replace("\\", "")] = (master, place.groups()[1:] if place else None)
+    if not cells:
+        sys.exit(f"eco_frozen: no components in {path}")
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="routed DEF of the release layout")
+    parser.add_argument("--final", required=True, help="DEF of the ECO")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    start = components(args.start)
+    final = components(args.final)
+    removed = []
+    moved = []
+    sinks = []
+    for name, (master, place) in sorted(start.items()):
+        if PHYSICAL.search(master):
+            continue
+        if name not in final:
+            removed.append(name)
+        elif final[name][1] != place:
+            moved.append(name)
+    for name, (master, place) in sorted(final.items()):
+        if name not in start and FLOP.search(master):
+            sinks.append(name)
+
+    with open(args.output, "w") as out:
+        out.write(HEADER)
+        out.write("\n[frozen]\n")
+        out.write(f'start  = "{args.start}"\n')
+        out.write('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
+        out.write('reason = "The ECO takes out the gates of the changed cones that no longer drive anything, '
+                  'with their hold cells and antenna diodes, and hangs each new register on a leaf of the '
+                  'core tree. Every other cell keeps its place, and the tree its cells."\n')
+        out.write("except = [\n")
+        for title, names in (("taken out", removed), ("moved", moved), ("tree sinks added or taken out", sinks)):
+            out.write(f"  # {len(names)} cells {title}\n")
+            for name in names:
+                out.write(f'  "{name}",\n')
+        out.write("]\n")
+    print(f"eco_frozen: {len(removed)} cells taken out, {len(moved)} moved, {len(sinks)} tree sinks changed")
+
+
+if __name__ == "__main__":
+    main()
