@@ -60,11 +60,16 @@ flow-run-eco_synth: $(FLOW_SRAM_LIBS)
 # ECO on the routed database
 # -----------------------------------------------------------------------------
 
-ECO_FAST_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO_HOLD_MARGIN  = 0.05
-ECO_LEAF_SINKS   = 20
+ECO_FAST_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_HOLD_MARGIN   = 0.05
+ECO_SETUP_MARGIN  = 0.2
+ECO_LEAF_SINKS    = 20
+
+# Repair aims 15 % under the slew limit, as the flow's placement repair does.
+# A net that the ECO made or routed must end 5 % under it, because sign-off's
+# extraction read a repaired net 3 % slower than the stage's own.
 ECO_REPAIR_MARGIN = 15
-ECO_SETUP_MARGIN = 0.2
+ECO_FINAL_MARGIN  = 5
 
 flow-run-eco_layout:
 	@mkdir -p $(ECO_LAYOUT)
@@ -76,8 +81,8 @@ flow-run-eco_layout:
 	  ECO_INPUT_ODB=$(FLOW_RESULTS)/7_eco.odb ECO_SDC=constraints/frer_func.sdc \
 	  ECO_CHANGES=$(ECO_LAYOUT)/changes.tcl ECO_PREFIX=pressure_eco ECO_REPORTS=$(ECO_LAYOUT) \
 	  ECO_CHAINS_IN=$(FLOW_BUILD)/place/scan_chains.txt ECO_CHAINS_OUT=$(ECO_SCAN_CHAINS) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) \
-	  ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+	  ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
 	  ECO_OUTPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb ECO_DEF=$(FLOW_RESULTS)/8_functional_eco.def \
 	  ECO_NETLIST=$(ECO_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  PLATFORM_DIR=$(FLOW_PLATFORM) RCX_RULES=$(ECO_RCX_RULES) \

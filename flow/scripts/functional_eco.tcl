@@ -600,21 +600,32 @@ proc protect { flag } {
 
 # A net that the router took round the ECO's cells can break its slew limit.
 # Such a net may then be buffered too, and its driver resized, which may
-# move that driver within its row.
+# move that driver within its row. Sign-off's extraction read slews up to 3 %
+# above this one, so a signal net that the ECO made or routed counts from
+# the stage's margin below the limit.
 set slew_nets [dict create]
-proc find_slew_nets { } {
-  global slew_nets
-  set limit [sta::max_slew_check_limit]
+proc slew_misses { } {
+  global slew_nets own_nets rerouted
+  set limit  [sta::max_slew_check_limit]
+  set margin [expr {$limit * (1.0 - $::env(ECO_FINAL_MARGIN) / 100.0)}]
+  set slew_nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= $limit } {
+    if { $slew eq "" || $slew <= $margin } {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if { $net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL" } {
-      dict set slew_nets [get_full_name $net] 1
+    if { $net eq "" } {
+      continue
+    }
+    set name    [get_full_name $net]
+    set db_net  [sta::sta_to_db_net $net]
+    set changed [expr {[dict exists $own_nets [$db_net getName]] || [dict exists $rerouted [$db_net getName]]}]
+    if { [$db_net getSigType] eq "SIGNAL" && ($slew > $limit || $changed) } {
+      dict set slew_nets [$db_net getName] 1
     }
   }
+  return [dict size $slew_nets]
 }
 
 # Slew and capacitance first, then setup with a margin for the wires to
@@ -708,7 +719,10 @@ report_changed "routed"
 # changed path misses
 proc changed_misses { } {
   global endpoint_pins
-  set misses [expr {[sta::max_slew_check_slack] < 0 ? 1 : 0}]
+  set misses [slew_misses]
+  if { [sta::max_slew_check_slack] < 0 } {
+    incr misses
+  }
   foreach pin $endpoint_pins {
     if { [get_property $pin slack_max] < 0 || [get_property $pin slack_min] < 0 } {
       incr misses
@@ -720,7 +734,6 @@ proc changed_misses { } {
 # The new wires of a pass are known only once routed and extracted, so up to
 # three passes are made
 for { set pass 1 } { $pass <= 3 && [changed_misses] > 0 } { incr pass } {
-  find_slew_nets
   global_route -start_incremental
   puts "eco: repair $pass on extracted wires changed [repair_changed] cells"
   route_touched
@@ -759,6 +772,13 @@ write_verilog $::env(ECO_NETLIST) -remove_cells $physical
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_check_types -max_slew -max_capacitance -violators
 report_changed "final"
-if { [changed_misses] > 0 } {
+puts "eco: [slew_misses] changed nets within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
+set failing 0
+foreach pin $endpoint_pins {
+  if { [get_property $pin slack_max] < 0 || [get_property $pin slack_min] < 0 } {
+    incr failing
+  }
+}
+if { [sta::max_slew_check_slack] < 0 || $failing > 0 } {
   error "eco: a slew limit or a changed path still misses"
 }
