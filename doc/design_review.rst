@@ -334,11 +334,13 @@ test that does not exist.
      - serious
      - None in the RTL. Section 11.8 lists two or more ports in the
        express-wait case with E of about 95 words or more as a set that no
-       rule can hold, and gives the model's figures for a 64-byte E only.
-       ``RX_DROPS`` in the interface lists it.
-     - No run covers it. The express-wait groups of
-       ``+test=express_wait +several_ports`` put a 64-byte express frame
-       ahead of W.
+       rule can hold, with at most 8, 33 and 76 frames for two, three and
+       four ports when E has 192 words (by hand). ``RX_DROPS`` in the
+       interface lists it.
+     - ``+test=own_long_frame +several_ports``, groups
+       ``own_long_frame_2ports`` to ``own_long_frame_4ports``, whose pattern
+       cuts L with a 192-word express frame; the drop table allows 8, 33 and
+       76 frames per episode. The case with E of 160 words has no run.
    * - P2
      - Two ports in the page-waste case and one in the own-long-frame case
        were listed as held. Any order puts at least 224 + 2 x 192 = 608 words

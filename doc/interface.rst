@@ -582,7 +582,9 @@ ignored on a write. Counters are 32 bits and wrap. The registers are reset by
        case, or two in it with one in the own-long-frame case (up to 3
        frames, the last key frame waits 608 words), two or more ports in the
        express-wait case with express frames of about 95 words or more
-       ahead of the waiting frame (about 5 frames with two ports), five
+       ahead of the waiting frame (about 5 frames with two ports and
+       160-word express frames, at most 8, 33 and 76 with two, three and
+       four ports and 192-word express frames), five
        other mixes of three ports with a long frame waiting on each (up to 3
        frames, 16 descriptors in use) and four ports in any mix (up to 8
        frames).

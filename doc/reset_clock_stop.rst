@@ -94,7 +94,11 @@ The table below gives how long each step takes.
 
 Frames of port N that were complete before the drop stay in the buffer and
 are sent in their turn. The other ports, the lookup interface, the output and
-the register port do not stall.
+the register port do not stall. From release 1.2 the arbiter ranks a port
+under buffer pressure while it is receiving (specification, section 5.2). A
+port whose link drops stops counting as receiving 24 core cycles after its
+open frames are discarded, so it loses its rank then, while its priority and
+a turn it holds go on as long as it has complete frames to send.
 
 3 Restart
 =========
