@@ -170,13 +170,27 @@ class Netlist:
         return self.memo[net]
 
 
-WIDTH = 512
+# A third of the patterns are uniform, a third mostly 0 and a third mostly 1
+# (each bit the AND or OR of three draws), because a change that needs
+# several inputs at one value is rare under uniform patterns alone. With 512
+# uniform patterns one changed register of the arbiter (1 in 1,100 patterns)
+# was missed.
+WIDTH = 16384
 MASK  = (1 << WIDTH) - 1
+THIRD = WIDTH // 3
+UNIFORM = (1 << THIRD) - 1
+SPARSE  = ((1 << (2 * THIRD)) - 1) ^ UNIFORM
+DENSE   = MASK ^ UNIFORM ^ SPARSE
 
 
 def leaf(name):
-    digest = b"".join(hashlib.sha256(f"{name}/{part}".encode()).digest() for part in range(WIDTH // 256))
-    return int.from_bytes(digest, "big") & MASK
+    draws = []
+    for draw in range(3):
+        digest = b"".join(hashlib.sha256(f"{name}/{draw}/{part}".encode()).digest()
+                          for part in range(WIDTH // 256))
+        draws.append(int.from_bytes(digest, "big") & MASK)
+    first, second, third = draws
+    return (first & UNIFORM) | (first & second & third & SPARSE) | ((first | second | third) & DENSE)
 
 
 # -----------------------------------------------------------------------------

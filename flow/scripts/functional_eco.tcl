@@ -31,6 +31,23 @@ set prefix $::env(ECO_PREFIX)
 # Cones of the changed registers, from eco_cones.py
 source $::env(ECO_CHANGES)
 
+# Signal nets of the release layout that are already within the final margin
+# of the slew limit. Any other net must end under that margin, since the
+# incremental router may take a net round the new cells.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set near_limit [dict create]
+set slew_limit [sta::max_slew_check_limit]
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $slew_limit * (1.0 - $::env(ECO_FINAL_MARGIN) / 100.0) } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set near_limit [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+}
+puts "eco: [dict size $near_limit] nets of the release layout within the final slew margin"
+
 # Names as the database holds them, with escaped brackets
 proc db_name { name } {
   return [string map {[ \\[ ] \\]} $name]
@@ -601,11 +618,11 @@ proc protect { flag } {
 # A net that the router took round the ECO's cells can break its slew limit.
 # Such a net may then be buffered too, and its driver resized, which may
 # move that driver within its row. Sign-off's extraction read slews up to 3 %
-# above this one, so a signal net that the ECO made or routed counts from
-# the stage's margin below the limit.
+# above this one, so a signal net counts from the stage's margin below the
+# limit, unless it was that close already in the release layout.
 set slew_nets [dict create]
 proc slew_misses { } {
-  global slew_nets own_nets rerouted
+  global slew_nets near_limit
   set limit  [sta::max_slew_check_limit]
   set margin [expr {$limit * (1.0 - $::env(ECO_FINAL_MARGIN) / 100.0)}]
   set slew_nets [dict create]
@@ -620,7 +637,7 @@ proc slew_misses { } {
     }
     set name    [get_full_name $net]
     set db_net  [sta::sta_to_db_net $net]
-    set changed [expr {[dict exists $own_nets [$db_net getName]] || [dict exists $rerouted [$db_net getName]]}]
+    set changed [expr {![dict exists $near_limit [$db_net getName]]}]
     if { [$db_net getSigType] eq "SIGNAL" && ($slew > $limit || $changed) } {
       dict set slew_nets [$db_net getName] 1
     }
@@ -732,8 +749,8 @@ proc changed_misses { } {
 }
 
 # The new wires of a pass are known only once routed and extracted, so up to
-# three passes are made
-for { set pass 1 } { $pass <= 3 && [changed_misses] > 0 } { incr pass } {
+# four passes are made
+for { set pass 1 } { $pass <= 4 && [changed_misses] > 0 } { incr pass } {
   global_route -start_incremental
   puts "eco: repair $pass on extracted wires changed [repair_changed] cells"
   route_touched
@@ -772,13 +789,15 @@ write_verilog $::env(ECO_NETLIST) -remove_cells $physical
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_check_types -max_slew -max_capacitance -violators
 report_changed "final"
-puts "eco: [slew_misses] changed nets within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
+puts "eco: [slew_misses] nets newly within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
 set failing 0
 foreach pin $endpoint_pins {
   if { [get_property $pin slack_max] < 0 || [get_property $pin slack_min] < 0 } {
     incr failing
   }
 }
-if { [sta::max_slew_check_slack] < 0 || $failing > 0 } {
-  error "eco: a slew limit or a changed path still misses"
+# Nets left over the margin go to the finishing step, which resizes their
+# drivers
+if { $failing > 0 } {
+  error "eco: a changed path still misses"
 }
