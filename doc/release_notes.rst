@@ -6,7 +6,8 @@
 Clatskanie-FRER release notes
 ================================
 
-Release 1.1 (sections 5 to 8) replaces release 1.0 (sections 1 to 4).
+Release 1.2 (sections 9 to 12) replaces release 1.1 (sections 5 to 8), which
+replaced release 1.0 (sections 1 to 4).
 
 1 Release 1.0
 =============
@@ -261,4 +262,45 @@ above the leaves still the tree builder's; the flow pads hold on some lane
 registers beyond sign-off's need; the same two mutants survive as in 1.0; the
 timing models' ``reg_rdata`` maxima lie up to 11.3 ps later than the block;
 the link-drop check drops ports 0 and 3 one at a time.
+
+9 Release 1.2
+=============
+
+Release 1.2 of the ``frer`` block is the arbiter change of the Clatskanie-FRER
+specification, section 5.2 (ranking of ports under buffer pressure),
+delivered as a functional ECO on the routed database of release 1.1. The
+frozen RTL, constraints, testbench and design description of release 1.1
+are unchanged; the change is the patch ``eco/frer_rtl.patch`` and the
+several-port runs the patch ``eco/frer_tb.patch`` (with
+``eco/frer_design.patch`` for the run list), which ``make`` applies to copies.
+``make functional-eco`` builds the ECO layout into
+``build/functional_eco/layout`` from the release 1.1 layout, which ``make``
+rebuilds byte for byte. Its sign-off configuration is
+``signoff/frer_eco.toml``. The tag ``v1.2`` marks the last commit of the
+release.
+
+10 Changes in 1.2
+=================
+
+- A port under buffer pressure that is still receiving is ranked by its
+  headroom, and the next turn goes to the ranked port nearest to a drop; a
+  turn ends at the next pick once a ranked port ranks before it
+  (specification, section 5.2). The buffer managers pass their page and
+  descriptor counts and an open-frame flag to the arbiter. 52 registers
+  (``headroom``, ``arrival_timer``, ``cand_nearest``) are added; the
+  register interface is unchanged.
+- Sections 5.2 and 11.5 to 11.8 of the specification give the derivations,
+  the lower bounds for any arbitration and the sets of several ports that can
+  still drop a frame, with their figures; ``RX_DROPS`` in the interface lists
+  them. The review of the rule added findings P1 to P7 to the design review.
+- The bench's page-waste, own-long-frame and express-wait runs also drive two,
+  three and four ports under pressure at once (``+several_ports``), still
+  twelve runs (``runs/pressure_bench.rst``). On the frozen RTL these three
+  runs fail; on the patched RTL all twelve pass.
+- The ECO stage (``flow/scripts/eco_cones.py``,
+  ``flow/scripts/functional_eco.tcl``, ``flow/scripts/eco_finish.tcl``)
+  brings in the changed cones with every unchanged cell locked
+  (``runs/eco_arbiter.rst``).
+- In a link loss the port's rank lapses 24 core cycles after its open
+  frames are discarded (reset and clock-stop note).
 
