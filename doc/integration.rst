@@ -10,7 +10,10 @@ The ``frer`` block is delivered as a hard macro in sky130hd, 2425.12 x 3155.20
 um, with ten SRAMs inside. Its pins, registers and cycle behaviour are given
 in Clatskanie-FRER interfaces, and its resets and clock stop in the
 Clatskanie-FRER reset and clock-stop note. The figures below are from the
-layout of release 1.1 (commit 34ab87d), measured by ``make handoff-figures``,
+ECO layout of release 1.2 (built from commit b69cc4f), measured by
+``make eco-handoff``, where they changed from release 1.1 (clock latencies and
+scan chains), and otherwise from the layout of release 1.1 (commit 34ab87d),
+measured by ``make handoff-figures``,
 ``make clock-report`` and the sign-off run recorded in ``runs/signoff.csv``.
 
 1 Views
@@ -86,17 +89,17 @@ with the neighbouring blocks.
    * - ``core_clk``
      - ``core_clk``
      - func
-     - 2.743
-     - 3.490
-     - 1.036
-     - 1.343
+     - 2.746
+     - 3.494
+     - 1.038
+     - 1.348
    * - ``mgmt_clk``
      - ``mgmt_clk``
      - func
-     - 5.084
-     - 5.647
-     - 1.906
-     - 2.121
+     - 5.097
+     - 5.662
+     - 1.909
+     - 2.124
    * - ``rx0_clk``
      - ``rx0_clk``
      - func
@@ -128,10 +131,10 @@ with the neighbouring blocks.
    * - ``mgmt_clk``
      - ``scan_clk``
      - shift
-     - 3.472
-     - 5.767
-     - 1.311
-     - 2.189
+     - 3.485
+     - 5.784
+     - 1.314
+     - 2.196
 
 The specification asks for a core tree of at most 3.5 ns with a skew of at
 most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the release 1.1
@@ -197,7 +200,7 @@ is left to the parent's grid above the block.
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each starting
 and ending on management-clock registers near the south edge, with a lockup
 latch wherever a chain changes clock tree. The table gives their lengths in
-the final layout, 14,057 flops in all.
+the final layout, 14,109 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -218,13 +221,13 @@ the final layout, 14,057 flops in all.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1757
+     - 1758
      - 2
      - mgmt, core
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1757
+     - 1766
      - 2
      - mgmt, core
    * - 3
@@ -236,7 +239,7 @@ the final layout, 14,057 flops in all.
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1757
+     - 1799
      - 2
      - mgmt, core
    * - 5

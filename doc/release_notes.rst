@@ -276,8 +276,8 @@ several-port runs the patch ``eco/frer_tb.patch`` (with
 ``make functional-eco`` builds the ECO layout into
 ``build/functional_eco/layout`` from the release 1.1 layout, which ``make``
 rebuilds byte for byte. Its sign-off configuration is
-``signoff/frer_eco.toml``. The tag ``v1.2`` marks the last commit of the
-release.
+``signoff/frer_eco.toml``. Release 1.2 is not yet signed off (section 11),
+and no tag ``v1.2`` is set.
 
 10 Changes in 1.2
 =================
@@ -304,3 +304,26 @@ release.
 - In a link loss the port's rank lapses 24 core cycles after its open
   frames are discarded (reset and clock-stop note).
 
+
+11 Status of 1.2
+================
+
+``signoff run signoff/frer_eco.toml --record`` on the ECO layout built from
+commit b69cc4f failed ``routing`` and ``lvs`` on two li1 shorts at a driver
+that the finishing step resized in place; the other 19 checks passed,
+among them equivalence, bench, coverage, mutants, frozen and size
+(``runs/signoff_eco12.rst``). ``signoff/frer.toml`` passes on the release
+1.1 layout rebuilt from the frozen files (31 passed). On the ECO layout the
+scan shift and reset checks pass, the core tree is 3.501 ns at
+ss_100C_1v60 (1 ps over its target) and the link-drop timing run was not
+run. No ``--release`` run and no fresh-clone ``make signoff`` of both
+configurations were made.
+
+12 Open items of 1.2
+====================
+
+``signoff/pending`` lists the shorts (``frer_eco:routing``,
+``frer_eco:lvs``), the core tree insertion on the ECO layout, the link-drop
+timing run on the ECO netlist, and the three sets of three ports under
+pressure that a clairvoyant arbitration holds but the ranking drops 1 to 3
+frames on (``buffer_pressure_several_ports``).

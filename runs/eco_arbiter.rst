@@ -146,8 +146,8 @@ rules) unless sign-off is named.
        stayed over the margin (0.579 and 0.507 ns), whose drivers repair
        left alone.
      - A finishing step (``flow/scripts/eco_finish.tcl``) resizes the
-       driver of each net still over the margin. It was run on run 4's
-       database, which the stage as committed writes unchanged.
+       driver of each net still over the margin. It was first run on run
+       4's database, which the stage as committed writes unchanged.
 
 The finishing step resized ``rebuffer5374`` (inv_2 to inv_4) and
 ``load_slew47430`` (buf_4 to buf_6), and the stage's extraction then read the
@@ -157,6 +157,12 @@ different. Against the release 1.1 DEF the ECO takes out 557 cells (the old
 cones' gates, their hold cells and antenna diodes), moves 13 by one or two
 sites within their rows beside new cells and diodes, and adds 52 sinks to
 the core tree, which ``signoff/frer_eco_frozen.toml`` lists.
+
+``make functional-eco`` from a fresh clone of commit b69cc4f with an empty
+build folder (43 minutes on 6 threads) rebuilt the release 1.1 ECO-stage
+DEF with its checksum (b26a084b) and then the ECO in one pass: its DEF
+(86ad1850), netlist (5a784a9a) and frozen table equal those judged by
+sign-off.
 
 Not done: the changed paths were judged on the functional constraints only;
 shift mode is left to sign-off. The trial layout's congestion (overflow of

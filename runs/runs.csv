@@ -27,3 +27,12 @@ cts_set_leaves_run3,working tree after 5252a5d,signoff --only,1.176,0.0,0.128,,,
 cts_set_leaves_run4,34ab87d (same scripts in the working tree),signoff --only,1.076,0.0,0.127,,,,run 3 with clkinv_16 gate feeds; core tree 3.497 ns skew 0.460 at ss; 1403 hold cells; ECO DEF equal to the release 1.1 build
 signoff_release11,34ab87d from a fresh clone,signoff,1.076,0.0,0.127,,0,857912,make signoff with --record; SIGNOFF PASS 30 passed 4 not applicable (lock ran); core tree 3.497 ns skew 0.460 ns at ss (clock report passes); power 161.02 mW; 80311 placed cells
 signoff_release11_bars,34ab87d from a fresh clone,signoff --release,1.076,0.0,0.127,,0,857912,release bars on the release 1.1 layout; SIGNOFF PASS 31 passed 3 not applicable; record 62 of 62 items unchanged; 76 min
+signoff_rebuilt11,9ce0b00 (working tree with the shared sign-off settings),signoff,1.076,0.0,0.127,,0,857912,release 1.1 layout rebuilt from the frozen files (ECO-stage DEF b26a084b as released); signoff/frer.toml SIGNOFF PASS 31 passed 3 not applicable
+eco_trial_rtl,working tree after 9ce0b00,functional eco,,,,,,,seven trials of the ECO stage on a trial RTL change; see eco_arbiter.rst section 2
+functional_eco_run1,f3a6c49 (stage of the working tree),functional eco,0.27,,,2992,,,66 changed and 52 new registers; one untouched net at 0.55 ns after three passes
+signoff_eco_run1,run 1 layout,signoff,0.522,0.0,0.126,,0,871912,27 passed; failed electrical (0.567 ns slew) equiv and rtl (passed[3] missed by 512 uniform patterns)
+functional_eco_run3,ea8ec30,functional eco,,,,,,,four pins of untouched nets at 0.50 to 0.51 ns after three passes; stage failed
+functional_eco_run4,b69cc4f,functional eco,,,,,,,67 changed and 52 new registers; two nets over the 5 % margin resized by the finishing step; worst slew slack +0.026 ns; 0 of 17115 inputs differ
+rebuild_eco12,b69cc4f from a fresh clone,functional eco,,,,,,,release 1.1 ECO DEF b26a084b and ECO DEF 86ad1850 netlist 5a784a9a equal to the working tree's; 43 min
+signoff_eco12,ECO layout of b69cc4f (DEF 86ad1850),signoff,,,,,,,signoff/frer_eco.toml: failed routing and lvs (two li1 shorts at the resized rebuffer5374) and 19 checks passed; core tree 3.501 ns skew 0.460 ns at ss (1 ps over); scan shift and reset checks pass; see signoff_eco12.rst
+rebuild_all_13,e91eee1 working tree,functional eco,,,,,,,empty build folder; make functional-eco rebuilt release 1.1 and the ECO in 20 min on 8 threads; ECO DEF 86ad1850 netlist 5a784a9a as before

@@ -22,126 +22,118 @@ and the release notes in `doc/release_notes.rst`.
 
 ## Status
 
-Release 1.1 is the layout built from commit 34ab87d. `make signoff` from a
-fresh clone of that commit with an empty build folder gave
-**SIGNOFF PASS** (30 checks passed, `lock` included, 4 not applicable) with
-`--record`, and its figures are in `runs/signoff.csv`
-(`runs/signoff_release11.rst`). `signoff run signoff/frer.toml --release`
-on the same layout gave **SIGNOFF PASS** (31 passed, 3 not applicable), with
-all 62 recorded items unchanged.
-The project's own checks pass on that layout: the clock report, the scan
-shift check, the four-state reset check and the link-drop timing run. One
-item of the specification stays open without a run (several ports under
-buffer pressure at once, section 11.8), and `signoff/pending` lists it. Later
-commits change documents, records, the clock report scripts and one comment
-of the pre-tree hook only, and the tag `v1.1` marks the last commit of the
-release.
+Release 1.2 is the arbiter change of the specification's section 5.2
+(ranking of ports under buffer pressure), brought into the routed database
+of release 1.1 as a functional ECO. The frozen RTL, constraints, testbench
+and design description of release 1.1 stay as they are, and `make` rebuilds
+the release 1.1 database byte for byte (its ECO-stage DEF has the checksum
+of the release 1.1 run, b26a084b). The change and the several-port runs are
+patches in `eco/`, which `make` applies to copies, and the ECO stage
+(`make functional-eco`) writes `build/functional_eco/layout/frer.{def,gds,v}`.
+`signoff/frer.toml` judges release 1.1 and `signoff/frer_eco.toml` the ECO
+layout, with the same limits.
+
+Verdicts:
+
+- `signoff/frer.toml` on the release 1.1 layout rebuilt from the frozen
+  files: SIGNOFF PASS, 31 passed (`runs/runs.csv`, row `signoff_rebuilt11`).
+- `signoff/frer_eco.toml` on the ECO layout: **not signed off**. The
+  deciding run failed `routing` and `lvs` on two li1 shorts at a driver that
+  the ECO's finishing step resized in place; the other 19 checks passed
+  (`runs/signoff_eco12.rst`). Release 1.2 is therefore not released: no
+  `--release` run, no fresh-clone `make signoff` of both configurations and
+  no tag `v1.2` were made.
 
 ## Targets and measured results
 
 The table gives each target of the specification and of the sign-off limits
-against its measured figure, with the run and commit that gave it. "Release
-run" is `make signoff` from a fresh clone of commit 34ab87d (release 1.1).
+against its measured figure on the ECO layout of release 1.2, with the run
+and commit that gave it. "ECO run" is `signoff run signoff/frer_eco.toml
+--record` on the ECO layout built from commit b69cc4f (`runs/signoff_eco12.rst`).
 Runs are recorded in `runs/`, and their table is `runs/runs.csv`. The SRAMs
 have typical timing views only, so sign-off marks every path through them as
-an estimate; the worst setup and hold paths below pass no SRAM, and the
-worst path through one is given beside them.
+an estimate; the worst setup and hold paths below pass no SRAM unless said.
 
-| Target | Specification | Measured | Run, commit | Status |
+| Target | Limit | Measured on the ECO layout | Run, commit | State |
 |---|---|---|---|---|
-| Standard cells | about 55,000 (limit 74,000) | 55,236 after synthesis, 80,311 placed with taps, trees and repair | release run, 34ab87d | closed |
-| Outline | die fixed at RTL freeze, 7,651,000 to 7,652,500 um2 | 2425.12 x 3155.20 um, 7,651,739 um2 | release run, 34ab87d | closed |
-| Utilization at the start | 46 % | 45.91 % (49.46 % after the ECO) | `make ci`, 32c9407 (same design as 34ab87d); release run | closed |
-| Output use at full line rate | under 80 % (goal 79.9) | 49.69 % at 100 % offered load, 0 frames dropped | bench `workload`, release run, 34ab87d | closed |
-| Decision interval, back-to-back frames of one stream | 4 cycles | 4 | bench `back_to_back`, release run, 34ab87d | closed |
-| Buffer in the long-wait patterns | 64 pages, no drop | 44 / 45 / 45 / 50 pages, 0 dropped | bench `long_wait`, release run, 34ab87d | closed |
-| Page waste behind a preempted frame (section 11.8) | no drop, at most 57 pages | 0 dropped, 54 pages (41 dropped before the pressure rule) | bench `page_waste`, release run, 34ab87d | closed |
-| Short frames behind a long frame of their own port | no drop, 16 descriptors | 0 dropped, 13 frames held (52 dropped before) | bench `own_long_frame`, release run, 34ab87d | closed |
-| Express frames ahead of a waiting preemptable frame | no drop, 16 descriptors | 0 dropped, 12 frames held (17 dropped before) | bench `express_wait`, release run, 34ab87d | closed |
-| Several ports under buffer pressure at once (section 11.8) | no drop | no run | none | **open** |
-| 40 clock stops at full load in under 50,000 cycles | no loss, corruption or duplicate | passes on RTL and both netlists | bench `clock_stop`, gate-level sign-off, release run, 34ab87d | closed |
-| Placed slack per clock, ss_100C_1v60, ideal clocks | at least -0.64 ns core | core +1.508, rx +5.655 to +6.715, mgmt +11.970 ns, hold +0.061 ns | `make place`, 34ab87d (placement identical to 6b254fd) | closed |
-| Setup, both modes, ss and ff | 0 | +1.076 ns worst (func, ss_100C_1v60, lane register to register, no SRAM on the path); through an SRAM +1.252 ns, an estimate | release run, 34ab87d | closed |
-| Hold, both modes, ss and ff | 0 | +0.127 ns worst (shift, ff_n40C_1v95, register port, no SRAM on the path); no path through an SRAM among the worst reported | release run, 34ab87d | closed |
-| Recovery and removal on every asynchronously reset flop | met at both corners | met, removal +0.141 ns worst (ff_n40C_1v95) | release run, 34ab87d | closed |
-| Core tree insertion delay | 3.5 ns | 3.497 ns at ss_100C_1v60 (3.922 ns on release 1.0) | `make clock-report`, release run, 34ab87d | closed |
-| Core tree skew, SRAM clock pins included | 0.6 ns | 0.460 ns | `make clock-report`, release run, 34ab87d | closed |
-| Receive tree insertion delay and skew | 3.0 ns, 0.5 ns | 2.035 ns, 0.112 ns worst | `make clock-report`, release run, 34ab87d | closed |
-| Static IR drop per rail | 3 % | 0.022 % (supplies ideal at the block's met5 pins) | release run, 34ab87d | closed |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna violations | release run, 34ab87d | closed |
-| Line and branch coverage | 90 % | 98.84 % and 98.28 % | release run, 34ab87d | closed |
-| Mutants caught | sign-off bar (26 of 30, 14 of 20) | 28 of 30, control 20 of 20 | release run, 34ab87d | closed |
-| Scan shift through eight chains, links down and toggling | every chain passes | 8 of 8 on the ECO netlist | `make scan-flush`, release run, 34ab87d | closed |
-| Four-state reset check | no control output unknown | pass | `make reset-check`, release run, 34ab87d | closed |
-| Link drop across a write edge with SDF timing | no replay, no unknown output | 8 of 8 runs pass (ports 0 and 3, express and preemptable frames, both corners), 255 to 748 steps each | `make link-drop-timing`, release run, 34ab87d | closed |
-| Timing models against the block | the block's own timing | setup, hold and clock latency equal to 0.1 ps; output maxima up to 11.3 ps later (`reg_rdata`, ss), minima up to 3.8 ps earlier | `make handoff-compare`, release run folder, 34ab87d | closed |
-| Power at the workload | none | 161.02 mW at tt_025C_1v80, 77.69 mW of it in the SRAMs and 29.73 mW in the clock trees | release run, 34ab87d | recorded |
+| Sign-off of the ECO configuration | SIGNOFF PASS | failed `routing`, `lvs`; 19 checks pass | ECO run, b69cc4f | open |
+| Equivalence of ECO netlist, patched netlist and RTL | equal | pass (`equiv`), 0 of 17,115 register inputs differ in the cone comparison | ECO run; functional ECO run 4, b69cc4f | closed |
+| Bench on the patched RTL, 12 runs | all pass, 0 frames dropped in the held cases | 12 of 12 pass | ECO run (`bench`), b69cc4f | closed |
+| Frozen placement and tree (`frozen`) | within the `except` lists | pass; 557 cells out, 13 moved, 52 sinks added | ECO run, b69cc4f | closed |
+| ECO size | cells added at most 3351, nets rerouted at most 5585 | pass (`size`) | ECO run, b69cc4f | closed |
+| Core tree at ss_100C_1v60 | insertion at most 3.5 ns, skew at most 0.6 ns | 3.501 ns, 0.460 ns | `make eco-clock-report`, b69cc4f | open (1 ps over) |
+| Receive trees at ss_100C_1v60 | at most 3.0 ns, 0.5 ns | 1.600 to 2.035 ns, at most 0.112 ns | `make eco-clock-report`, b69cc4f | closed |
+| Scan shift, 8 chains | flush passes | pass | `make eco-scan-flush`, b69cc4f | closed |
+| Four-state reset check | no control output unknown | pass | `make eco-reset-check`, b69cc4f | closed |
+| Link-drop timing on the ECO netlist | pass | not run | none | open |
+| Hand-off views of the ECO layout | check passes | pass; models within 2.7 ps | `make eco-handoff`, b69cc4f | closed |
+
+The layout picture above is of release 1.1. The slack, power and IR figures
+of the ECO run were read from its log, which did not survive a lost build
+folder, and are not repeated here; release 1.1's figures stand in
+`doc/release_notes.rst`, section 7.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The core clock tree meets 3.5 ns at ss_100C_1v60 (3.497 ns, skew
-  0.460 ns), against 3.922 ns on release 1.0. The cause on release 1.0 lay in
-  the tree builder's own choice of leaves and first branch point, which moved
-  with the netlist, in gate-tap buffers that spread the root net until the
-  router buffered it, and in slow gate feeds. The pre-tree hook now sets the
-  leaves (derived in the plan, clocking section), every trunk level is
-  routed at double width and spacing, no gate taps the root, and the gate
-  feeds use clkinv_16 (`runs/cts_fixed_leaves.rst`). The layout holds 1,403
-  hold cells against 2,354.
-- The timing model of `reg_rdata[29]` agrees with the block (1.46 ns off on
-  release 1.0, where one buffer drove that port and `scan_out[7]`;
-  `runs/handoff_models.rst`).
-- The testbench is held equal to release 1.0 by sign-off's `lock` check,
-  which passes in CI.
+- Several ports under buffer pressure at once: the arbiter ranks the ports
+  nearest to a drop, every set that the specification says is held passes
+  its run with 0 frames dropped, and the sets that no arbitration can hold
+  are stated in section 11.8 with their figures (three or four page-waste
+  ports, page waste twice with own long frame, two or more ports with a long
+  express frame ahead of a passed-over frame, four ports in most mixes). The
+  bench's several-port groups and their figures before and after are in
+  `runs/pressure_bench.rst`.
 
 Open, with its figure in `signoff/pending`:
 
-- With two or more ports under buffer pressure at once, the specification
-  (section 11.8) states cases that can need more than 64 pages or 16
-  descriptors. No run drives them.
+- Sign-off of the ECO layout (`frer_eco:routing`, `frer_eco:lvs`): two li1
+  shorts where the finishing step resized a driver in place and rerouted
+  only that driver's nets; the nets whose wires lie under the new outline
+  are found, but the step is not yet changed (`runs/signoff_eco12.rst`).
+- Core tree insertion on the ECO layout, 3.501 ns against 3.5 ns
+  (`eco_core_insertion_delay`).
+- Link-drop timing run on the ECO netlist, not run.
+- Release of 1.2: `--release`, fresh-clone `make signoff` and tag not made.
+
+- Three sets of three ports that a clairvoyant arbitration holds in the
+  model still drop 1 to 3 frames under the ranking (page waste twice with
+  express wait, page waste with own long frame twice, and page waste, own
+  long frame and express wait), and no run drives them
+  (`runs/pressure_cases.rst`).
 
 Other deviations and weaknesses:
 
-- The core tree meets its target by 3 ps. The levels above the leaves are
-  still the builder's, timed against the data paths, and a change of the
-  netlist can move them; every scripted top that was tried came out later.
+- A new mutant survives on the patched bench: mutant 29 inverts
+  `use_express` in the tie-break of the ranking (a frame of 1024 bytes or
+  more first at equal headroom). No run puts two ranked ports at equal
+  headroom with heads of both classes, so the tie-break has no test; it
+  needs a directed run. Mutants 9 and 16 survive as in release 1.1.
+- The ECO stage's placement puts the new cells at the centre of their
+  neighbours in a congested part of the arbiter; the incremental router
+  reroutes nets round them (up to 2.4 times longer on an untouched net), and
+  the finishing step resizes two drivers to keep their slews under the limit
+  (`runs/eco_arbiter.rst`).
+- The several-port runs estimate descriptors at the pins, do not bound the
+  pressured ports' own waits, and use one size per case; the case of an
+  express frame of 160 words has no run (design review P1).
+- The core tree met its target by 3 ps on release 1.1; the ECO adds 52
+  sinks to its leaves (clock report in the table).
 - The flow's repair at the tree stage pads hold beyond what sign-off needs
-  on some lane registers: the worst setup path ends behind 6 hold cells
-  (3.859 ns at ss), and on release 1.0 sign-off's worst hold path into the
-  worst setup endpoint had 1.37 ns to spare. The path in the flow's
-  constraints that asks for the padding was not traced.
-- The design has 55,236 cells after synthesis, against the 37,000 first
-  planned and the 55,000 of the corrected plan, within the limit of 74,000.
+  on some lane registers (release 1.1, not traced).
 - Each frame whose R-tag is stripped leaves one idle output cycle, and a run
   of more than 8 discarded copies in one turn leaves the output idle for 4
-  cycles per further discard. At full load the output is 49.69 % busy.
-- Two mutants survive sign-off. Mutant 16 (`open_word[5]` of the buffer
-  manager stuck at 0) changes only while a preemptable word is written inside
-  an express frame, which a check bound into the RTL simulation watches in
-  every run of `make sim`. Mutant 9 inverts port 1's receive clock at one
-  input of its clock mux. Within the interface document's 7.2 ns input budget
-  and a 50 % duty cycle the data is already valid at the falling edge, so no
-  bench that keeps to the document can catch it (`runs/signoff_release.rst`).
-- The check of preemptable writes inside express frames runs in `make sim`
-  and CI only, because sign-off's bench may not reach inside the design.
-- The directed runs check the order between ports that section 5.2 gives,
-  which the interface document leaves free to users of the output, and the
-  descriptors in use are estimated at the pins. `own_long_frame` has 13
-  cycles of setup margin.
-- The link-drop timing run drops ports 0 and 3 only, one at a time with the
-  other ports idle, and cuts a preemptable frame only inside its
-  continuation fragment. The drop's phase against the core clock is not
-  chosen.
-- The timing models' `reg_rdata` maxima lie 5 to 11 ps later than the block
-  at ss_100C_1v60, where release 1.0 kept them within 5 ps; the cause was not
-  traced.
+  cycles per further discard.
+- The link-drop timing run drops ports 0 and 3 only, one at a time.
+- The timing models' `reg_rdata` maxima lay 5 to 11 ps later than the block
+  on release 1.1; the cause was not traced.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks `lock`, `design`, `bench`, `coverage` and `mutants`, the bench with
+checks `lock`, `design`, `bench`, `coverage` and `mutants` of release 1.1,
+`design` and `bench` of the ECO configuration on the patched copies, the bench with
 its bound checks (`make sim`), the flow through placement, the placed-design
 and floorplan checks, the equivalence check of the placed netlist, `signoff
 run --early` on the placed DEF and the four-state reset check. Its last run
@@ -152,7 +144,11 @@ took 12 minutes on commit 7cd770b (8 passed, 0 failed, with an empty HOME).
 | `make ci` | The checks above |
 | `make sim` | The testbench runs in Verilator, with the checks bound into the RTL |
 | `make eco` (or `make`) | Synthesis, floorplan, placement, clock trees, routing, final stage and the ECO stage, to `build/flow/eco/frer.{def,gds,v}` |
-| `make signoff` | `make eco`, the full sign-off with `--record`, the scan shift check on the ECO netlist, the reset check, the clock-tree report and the link-drop timing run |
+| `make functional-eco` | The patched copies of RTL, bench and description (`eco/`), their synthesis and the functional ECO on the release 1.1 database, to `build/functional_eco/layout/frer.{def,gds,v}` |
+| `make signoff` | `make eco` and `make functional-eco`, both sign-off configurations side by side with `--record`, then the scan shift check, the reset check, the clock-tree report and the link-drop timing run on the ECO layout |
+| `make eco-sim`, `make eco-sim-frozen` | The patched bench on the patched RTL, and on the frozen RTL |
+| `make eco-frozen` | Copies the ECO's frozen table into `signoff/` after a change of the ECO |
+| `make eco-handoff` | The hand-off views, model comparison and figures of the ECO layout in `build/handoff_eco` |
 | `make scan-flush` | Shift simulation through all eight scan chains |
 | `make reset-check` | Four-state simulation from reset, no control output unknown |
 | `make clock-report` | Insertion delay and skew of every tree at both corners, from sign-off parasitics |
@@ -170,9 +166,11 @@ minutes on 8 cores beside other runs (its sign-off run about 75), and
 
 ## Tools
 
-- `signoff`, the sign-off command of the machine, which judges the design
-  against `signoff/frer.toml` and the specification's limits in
+- `signoff`, the sign-off command of the machine, which judges release 1.1
+  against `signoff/frer.toml` and the ECO layout against
+  `signoff/frer_eco.toml`, both with the specification's limits in
   `signoff/frer.limits.toml`. Open items stand in `signoff/pending`.
+- GNU patch, which applies the ECO's patches.
 - The synthesis, place-and-route, simulation and equivalence tools, with their
   versions and the step each runs, are described in `tools/README.rst`.
 - OpenROAD-flow-scripts and OpenROAD (stage scripts, pictures, timing
