@@ -14,7 +14,7 @@ ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/runs.txt 
                     flow/functional_eco.mk
 ECO_SYNTH_INPUTS  = $(FLOW_STAMPS)/eco_source $(FLOW_SDC_FILES) $(FLOW_SRAM_VIEWS) tools/synth.tcl tools/tools.mk
 ECO_LAYOUT_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/eco_synth flow/scripts/eco_cones.py flow/scripts/eco_frozen.py \
-                    flow/scripts/functional_eco.tcl flow/scripts/eco_finish.tcl flow/scripts/pre_grt_hook.tcl flow/scripts/gds_pins.py \
+                    flow/scripts/functional_eco.tcl flow/scripts/route_check.tcl flow/scripts/pre_grt_hook.tcl flow/scripts/gds_pins.py \
                     flow/scripts/gds_fill_holes.py
 
 .PHONY: eco-source eco-synth functional-eco eco-frozen eco-sim eco-sim-frozen
@@ -64,10 +64,13 @@ ECO_FAST_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_s
 ECO_HOLD_MARGIN   = 0.05
 ECO_SETUP_MARGIN  = 0.2
 ECO_LEAF_SINKS    = 20
+ECO_LEAF_EARLY    = 0.15
+ECO_PLACE_DENSITY = 0.7
 
 # Repair aims 15 % under the slew limit, as the flow's placement repair does.
 # A net that the ECO made or routed must end 5 % under it, because sign-off's
-# extraction read a repaired net 3 % slower than the stage's own.
+# extraction read a repaired net 3 % slower than the stage's own. The new
+# cells are spread by the global placer at the default target density.
 ECO_REPAIR_MARGIN = 15
 ECO_FINAL_MARGIN  = 5
 
@@ -82,29 +85,22 @@ flow-run-eco_layout:
 	  ECO_CHANGES=$(ECO_LAYOUT)/changes.tcl ECO_PREFIX=pressure_eco ECO_REPORTS=$(ECO_LAYOUT) \
 	  ECO_CHAINS_IN=$(FLOW_BUILD)/place/scan_chains.txt ECO_CHAINS_OUT=$(ECO_SCAN_CHAINS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+	  ECO_LEAF_EARLY=$(ECO_LEAF_EARLY) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) \
 	  ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
 	  ECO_OUTPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb ECO_DEF=$(FLOW_RESULTS)/8_functional_eco.def \
-	  ECO_NETLIST=$(ECO_LAYOUT)/frer_functional.v FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_NETLIST=$(ECO_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  PLATFORM_DIR=$(FLOW_PLATFORM) RCX_RULES=$(ECO_RCX_RULES) \
 	  FLOW_SCRIPTS=$(CURDIR)/flow/scripts MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
 	  $(PNR_CMD) flow/scripts/functional_eco.tcl > $(ECO_LAYOUT)/frer_eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_LAYOUT)/frer_eco.log; exit 1; }
 	grep "^eco:" $(ECO_LAYOUT)/frer_eco.log
-	ECO_SLOW_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" ECO_INPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb \
-	  ECO_SDC=constraints/frer_func.sdc ECO_REPORTS=$(ECO_LAYOUT) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) \
-	  ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" ECO_OUTPUT_ODB=$(FLOW_RESULTS)/9_eco_finish.odb \
-	  ECO_DEF=$(FLOW_RESULTS)/9_eco_finish.def ECO_NETLIST=$(ECO_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  PLATFORM_DIR=$(FLOW_PLATFORM) RCX_RULES=$(ECO_RCX_RULES) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 \
-	  $(PNR_CMD) flow/scripts/eco_finish.tcl > $(ECO_LAYOUT)/frer_finish.log 2>&1 \
-	  || { tail -n 30 $(ECO_LAYOUT)/frer_finish.log; exit 1; }
-	grep "^eco_finish:" $(ECO_LAYOUT)/frer_finish.log
 	$(FLOW_PYTHON) flow/scripts/eco_cones.py --check --new $(ECO_BUILD)/synth/frer.v --layout $(ECO_LAYOUT)/frer.v \
 	  --liberty $(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS) > $(ECO_LAYOUT)/check.log; \
 	  status=$$?; cat $(ECO_LAYOUT)/check.log; exit $$status
-	cp $(FLOW_RESULTS)/9_eco_finish.def $(ECO_LAYOUT)/frer.def
+	cp $(FLOW_RESULTS)/8_functional_eco.def $(ECO_LAYOUT)/frer.def
 	$(FLOW_PYTHON) flow/scripts/eco_frozen.py --start $(FLOW_BUILD)/eco/frer.def --final $(ECO_LAYOUT)/frer.def \
 	  --output $(ECO_LAYOUT)/frer_eco_frozen.toml
-	klayout -zz -rd design_name=frer -rd in_def=$(FLOW_RESULTS)/9_eco_finish.def -rd in_files="$(ECO_GDS_FILES)" \
+	klayout -zz -rd design_name=frer -rd in_def=$(FLOW_RESULTS)/8_functional_eco.def -rd in_files="$(ECO_GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/8_functional_eco.gds -rd tech_file=$(ECO_KLAYOUT_TECH) \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/frer_gds.log 2>&1 \
 	  || { tail -n 30 $(ECO_LAYOUT)/frer_gds.log; exit 1; }
@@ -170,7 +166,7 @@ eco-link-drop-timing:
 # Hand-off views of the ECO layout
 # -----------------------------------------------------------------------------
 
-ECO_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_ODB=$(FLOW_RESULTS)/9_eco_finish.odb \
+ECO_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_ODB=$(FLOW_RESULTS)/8_functional_eco.odb \
               HANDOFF_SOURCE=$(ECO_LAYOUT) HANDOFF_LAYOUT=$(FLOW_STAMPS)/eco_layout HANDOFF_CHAINS=$(ECO_SCAN_CHAINS)
 
 .PHONY: eco-handoff

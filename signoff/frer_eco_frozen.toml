@@ -569,20 +569,19 @@ except = [
   "remap43875",
   "remap43877",
   "remap43878",
-  # 13 cells moved
-  "_064374_",
-  "_077331_",
-  "_080439_",
+  # 12 cells moved
+  "_045092_",
+  "_077263_",
+  "_080389_",
   "_080491_",
-  "g_port[2].u_buffer_manager.desc_page_count[9]$_DFFE_PP_",
-  "rebuffer25691",
+  "rebuffer18218",
   "rebuffer26273",
-  "rebuffer3365",
-  "rebuffer42103",
-  "rebuffer5332",
-  "rebuffer5374",
+  "rebuffer26892",
+  "rebuffer30936",
+  "rebuffer5320",
+  "rebuffer5501",
   "rebuffer9679",
-  "u_output_arbiter.cand_frame[163]$_DFF_P_",
+  "remap37935",
   # 52 cells tree sinks added or taken out
   "u_output_arbiter.arrival_timer[0]$_DFFE_PP0P_",
   "u_output_arbiter.arrival_timer[10]$_DFFE_PP0P_",

@@ -24,9 +24,27 @@ foreach {layer ohms} $::env(ECO_CUT_OHMS) {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+source $::env(FLOW_SCRIPTS)/route_check.tcl
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_PREFIX)
+
+# Wire length and pins of each routed net of the release layout, to find
+# the nets that the router took round the ECO's cells
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set release_nets [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    dict set release_nets [$net getName] [list [[$net getWire] getLength] [net_pins $net]]
+  }
+}
 
 # Cones of the changed registers, from eco_cones.py
 source $::env(ECO_CHANGES)
@@ -48,10 +66,39 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "eco: [dict size $near_limit] nets of the release layout within the final slew margin"
 
+# Registers and latest clock arrival of each leaf of the trees
+proc leaf_timing { } {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![string match "clknet_leaf_*" [$net getName]] } {
+      continue
+    }
+    set sinks  0
+    set latest ""
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr sinks
+      set pin [get_pins [db_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      if { [string is double -strict $arrival] && ($latest eq "" || $arrival > $latest) } {
+        set latest $arrival
+      }
+    }
+    if { $latest ne "" } {
+      dict set leaves [$net getName] [list $sinks $latest]
+    }
+  }
+  return $leaves
+}
+
 # Names as the database holds them, with escaped brackets
 proc db_name { name } {
   return [string map {[ \\[ ] \\]} $name]
 }
+
+set release_leaves [leaf_timing]
 
 proc find_inst { name } {
   set inst [[ord::get_db_block] findInst [db_name $name]]
@@ -399,8 +446,15 @@ foreach inst [added_insts] {
     dict set placed [$inst getName] 1
   }
 }
+set planned [dict create]
+foreach inst [added_insts] {
+  dict set planned [$inst getName] [$inst getLocation]
+}
 
-# Every cell but the new ones is locked while they are legalized
+# Every cell but the new ones is locked. Stacked at their neighbours'
+# centre, the new cells overflowed the arbiter's routing by about 3,000, so
+# the global placer spreads them from there onto free sites first, with its
+# routability mode on. Legalization follows with the same cells locked.
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -408,10 +462,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set planned [dict create]
-foreach inst [added_insts] {
-  dict set planned [$inst getName] [$inst getLocation]
-}
+global_placement -skip_initial_place -routability_driven -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -420,6 +471,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved_far 0
+set moved_most 0
 foreach inst [added_insts] {
   lassign [dict get $planned [$inst getName]] px py
   lassign [$inst getLocation] x y
@@ -427,28 +479,155 @@ foreach inst [added_insts] {
   if { $distance > 20 } {
     incr moved_far
   }
+  set moved_most [expr {max($moved_most, $distance)}]
   puts $report [format "place %s %s at %.2f %.2f, %.1f um from its start" [$inst getName] \
                   [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
 }
-puts "eco: [dict size $added] cells placed, $moved_far of them over 20 um from their start"
+puts [format "eco: %d cells placed, %d of them over 20 um from their start, at most %.1f um" \
+        [dict size $added] $moved_far $moved_most]
+
+# -----------------------------------------------------------------------------
+# Wires under new, moved and resized cells
+# -----------------------------------------------------------------------------
+
+# The cells' pins are on li1, so any li1 wire or contact of another net
+# within spacing of a cell's outline shorts or crowds it. Such nets lose
+# their wires with the touched ones. Only nets on cells within 20 um are
+# searched, since li1 wires stay near their own pins.
+proc li1_boxes { net } {
+  set boxes {}
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return $boxes
+  }
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer eq "li1" } {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc clear_under { insts } {
+  global block dbu
+  set reach  [expr {20 * $dbu}]
+  set spacing [expr {round(0.17 * $dbu)}]
+  set buckets [dict create]
+  foreach other [$block getInsts] {
+    lassign [$other getLocation] x y
+    dict lappend buckets "[expr {$x / $reach}] [expr {$y / $reach}]" $other
+  }
+  set own [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        dict set own [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set shapes  [dict create]
+  set cleared [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $spacing}]
+    set y0 [expr {[$box yMin] - $spacing}]
+    set x1 [expr {[$box xMax] + $spacing}]
+    set y1 [expr {[$box yMax] + $spacing}]
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $reach}]
+    set row    [expr {$y / $reach}]
+    for { set i -1 } { $i <= 1 } { incr i } {
+      for { set j -1 } { $j <= 1 } { incr j } {
+        set key "[expr {$column + $i}] [expr {$row + $j}]"
+        if { ![dict exists $buckets $key] } {
+          continue
+        }
+        foreach other [dict get $buckets $key] {
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || [$net isSpecial] } {
+              continue
+            }
+            set name [$net getName]
+            if { [dict exists $own $name] || [dict exists $cleared $name] } {
+              continue
+            }
+            if { ![dict exists $shapes $name] } {
+              dict set shapes $name [li1_boxes $net]
+            }
+            foreach shape [dict get $shapes $name] {
+              lassign $shape sx0 sy0 sx1 sy1
+              if { $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 } {
+                dict set cleared $name [$inst getName]
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  global report
+  dict for {name cell} $cleared {
+    touch [$block findNet $name]
+    puts $report "clear $name under $cell"
+  }
+  return [dict size $cleared]
+}
+
+puts "eco: [clear_under [added_insts]] nets with li1 under the placed cells lose their wires"
 
 # -----------------------------------------------------------------------------
 # Clock and scan of new registers
 # -----------------------------------------------------------------------------
 
-# Nearest leaf of the same tree, by the builder's names, that drives fewer
-# registers than the builder's limit
+# Latest register arrival of each tree in the release layout. The 52 new
+# registers on their nearest leaves moved the core tree's latest arrival by
+# 4 ps, so a new register joins only a leaf whose release arrival is at
+# least ECO_LEAF_EARLY ahead of its tree's latest. A leaf with three more
+# registers was seen to arrive up to 0.11 ns later.
+set tree_latest [dict create]
+dict for {name figures} $release_leaves {
+  set root [regsub {^clknet_leaf_\d+_} $name ""]
+  set arrival [lindex $figures 1]
+  if { ![dict exists $tree_latest $root] || $arrival > [dict get $tree_latest $root] } {
+    dict set tree_latest $root $arrival
+  }
+}
+
+# Nearest early leaf of the same tree, by the builder's names, that drives
+# fewer registers than the builder's limit
 proc nearest_leaf { inst tree_net } {
-  global block
+  global block release_leaves tree_latest
   set root [regsub {^clknet_leaf_\d+_} [$tree_net getName] ""]
   lassign [$inst getLocation] x y
   set best $tree_net
   set best_distance ""
   foreach net [$block getNets] {
-    if { ![string match "clknet_leaf_*_$root" [$net getName]] } {
+    set name [$net getName]
+    if { ![string match "clknet_leaf_*_$root" $name] || ![dict exists $release_leaves $name] } {
       continue
     }
     if { [llength [$net getITerms]] > $::env(ECO_LEAF_SINKS) } {
+      continue
+    }
+    if { [lindex [dict get $release_leaves $name] 1] > [dict get $tree_latest $root] - $::env(ECO_LEAF_EARLY) } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -511,7 +690,8 @@ foreach inst $new_registers {
   touch $before
   touch [[$next findITerm SCE] getNet]
   dict lappend chain_after [$next getName] [$inst getName]
-  puts $report "register [$inst getName] on [$leaf getName], scan ahead of [$next getName]"
+  set arrival [expr {[dict exists $release_leaves [$leaf getName]] ? [lindex [dict get $release_leaves [$leaf getName]] 1] : "-"}]
+  puts $report "register [$inst getName] on [$leaf getName] (release arrival $arrival ns), scan ahead of [$next getName]"
 }
 
 # Chain list with the new registers in place
@@ -645,21 +825,78 @@ proc slew_misses { } {
   return [dict size $slew_nets]
 }
 
+# Next drive strength of the same function, by the library's naming
+proc next_size { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master -> stem strength] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${stem}*] {
+    set name [get_name $cell]
+    if { ![regexp "^${stem}(\[0-9\]+)\$" $name -> size] || $size <= $strength } {
+      continue
+    }
+    if { $best eq "" || $size < $best_size } {
+      set best      $name
+      set best_size $size
+    }
+  }
+  return $best
+}
+
 # Slew and capacitance first, then setup with a margin for the wires to
 # come, then hold with a small margin for the difference between this
-# extraction and sign-off's. Cells that the repair added or resized are
-# legalized with every other cell locked, and join the ECO's own.
+# extraction and sign-off's. A net still over the final slew margin after
+# that gets the next size of its driver, which repair can leave alone when
+# the net is over the margin but under the limit. Cells that the repair
+# added, resized or moved are legalized with every other cell locked, join
+# the ECO's own, and the nets with li1 under them are routed again.
 set original [dict create]
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
 }
-proc repair_changed { } {
-  global block added original report
+set hold_cells [dict create]
+proc repair_changed { resize } {
+  global block added original report slew_nets hold_cells
   protect 1
   repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
+  set before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
   repair_timing -hold -skip_last_gasp -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before_hold [$inst getName]] } {
+      dict set hold_cells [$inst getName] 1
+    }
+  }
   protect 0
+  set resize_nets {}
+  if { $resize } {
+    slew_misses
+    set resize_nets [dict keys $slew_nets]
+  }
+  foreach name $resize_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set larger [next_size $master]
+      if { $larger eq "" } {
+        puts "eco: [$inst getName] $master drives $name and is the largest of its kind"
+        continue
+      }
+      $inst swapMaster [find_master $larger]
+      puts "eco: [$inst getName] $master -> $larger for the slew of $name"
+    }
+  }
   set repaired {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -672,14 +909,11 @@ proc repair_changed { } {
       puts $report "repair $name [[$inst getMaster] getName]"
     }
   }
-  foreach inst $repaired {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
   set status [dict create]
+  set before [dict create]
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
+    dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
     if { ![dict exists $added [$inst getName]] && [$inst isPlaced] && ![$inst isFixed] } {
       $inst setPlacementStatus LOCKED
     }
@@ -693,13 +927,27 @@ proc repair_changed { } {
       $inst setPlacementStatus PLACED
     }
   }
+  set changed $repaired
+  foreach inst [added_insts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] ne "[$inst getLocation] [[$inst getMaster] getName]" } {
+      lappend changed $inst
+    }
+  }
+  set changed [lsort -unique $changed]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  puts "eco: [clear_under $changed] nets with li1 under [llength $changed] repaired or moved cells lose their wires"
   return [llength $repaired]
 }
 
 # Nets touched since the last route lose their wires and are routed again.
 # Every net routed joins the ECO's list of rerouted nets.
 set rerouted [dict create]
-proc route_touched { } {
+proc route_touched { label } {
   global block touched_nets rerouted report
   foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
@@ -716,19 +964,33 @@ proc route_touched { } {
     dict set rerouted $name 1
   }
   set touched_nets [dict create]
-  global_route -end_incremental
+  set congestion $::env(ECO_REPORTS)/congestion_$label.rpt
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set edges  0
+  set tracks 0
+  set channel [open $congestion]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
+      incr edges
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $channel
+  puts "eco: global route $label, $edges gcell edges over the adjusted capacity by $tracks tracks"
   detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 1
+  puts "eco: detailed route $label, [route_violations $::env(ECO_REPORTS)/route_drc.rpt] violations"
 }
 
 estimate_parasitics -placement
 report_changed "placed, before repair"
-puts "eco: repair on placement changed [repair_changed] cells"
+puts "eco: repair on placement changed [repair_changed 0] cells"
 report_changed "placed, after repair"
 
 source $::env(FLOW_SCRIPTS)/pre_grt_hook.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-route_touched
+route_touched placed
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_changed "routed"
 
@@ -752,8 +1014,8 @@ proc changed_misses { } {
 # four passes are made
 for { set pass 1 } { $pass <= 4 && [changed_misses] > 0 } { incr pass } {
   global_route -start_incremental
-  puts "eco: repair $pass on extracted wires changed [repair_changed] cells"
-  route_touched
+  puts "eco: repair $pass on extracted wires changed [repair_changed 1] cells"
+  route_touched repair$pass
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   report_changed "routed after repair $pass"
 }
@@ -764,6 +1026,68 @@ if { [check_antennas] > 0 } {
   detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(ECO_REPORTS)/antennas.log
+
+# The router's last report must be empty, and every pin of a routed net
+# reached
+set violations [route_violations $::env(ECO_REPORTS)/route_drc.rpt]
+set open {}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    lappend open {*}[open_pins [list $net]]
+  }
+}
+puts "eco: router's last report lists $violations violations, [llength $open] pins of [dict size $rerouted] routed nets not reached"
+foreach pin [lrange $open 0 19] {
+  puts "eco: not reached $pin"
+}
+if { $violations > 0 || [llength $open] > 0 } {
+  error "eco: routing is not clean"
+}
+
+# Nets whose pins the ECO left as they were, against the release layout
+set detour_net ""
+set detour     1.0
+set longer     0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $release_nets $name] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  lassign [dict get $release_nets $name] length pins
+  if { $pins ne [net_pins $net] || $length < 20000 } {
+    continue
+  }
+  set ratio [expr {[[$net getWire] getLength] / double($length)}]
+  if { $ratio > 1.0 } {
+    incr longer
+  }
+  if { $ratio > $detour } {
+    set detour     $ratio
+    set detour_net $name
+  }
+}
+puts [format "eco: %d nets with unchanged pins came back longer, at most %.2f times (%s)" $longer $detour $detour_net]
+
+# Hold cells that repair added and kept
+set kept 0
+foreach name [lsort [dict keys $hold_cells]] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  incr kept
+  lassign [$inst getLocation] x y
+  set loads {}
+  foreach iterm [[pin_net $inst X] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  puts [format "eco: hold cell %s %s at %.1f %.1f ahead of %s" $name [[$inst getMaster] getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $loads " "]]
+}
+puts "eco: $kept hold cells added"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -789,15 +1113,43 @@ write_verilog $::env(ECO_NETLIST) -remove_cells $physical
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_check_types -max_slew -max_capacitance -violators
 report_changed "final"
-puts "eco: [slew_misses] nets newly within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
+# Leaves whose registers changed, against the release layout
+set final_leaves [leaf_timing]
+set latest_before [dict create]
+set latest_after  [dict create]
+foreach {leaves latest} [list $release_leaves latest_before $final_leaves latest_after] {
+  dict for {name figures} $leaves {
+    set root [regsub {^clknet_leaf_\d+_} $name ""]
+    if { ![dict exists [set $latest] $root] || [lindex $figures 1] > [dict get [set $latest] $root] } {
+      dict set $latest $root [lindex $figures 1]
+    }
+  }
+}
+puts "eco: leaf registers_before registers_after arrival_before_ns arrival_after_ns"
+dict for {name figures} $final_leaves {
+  lassign $figures sinks arrival
+  lassign [expr {[dict exists $release_leaves $name] ? [dict get $release_leaves $name] : {0 0}}] old_sinks old_arrival
+  if { $sinks != $old_sinks } {
+    puts [format "eco: leaf %s %d %d %.3f %.3f" $name $old_sinks $sinks $old_arrival $arrival]
+  }
+}
+dict for {root latest} $latest_after {
+  puts [format "eco: tree %s latest leaf arrival %.3f ns, release %.3f ns" $root $latest \
+          [expr {[dict exists $latest_before $root] ? [dict get $latest_before $root] : 0}]]
+}
+set slew_left [slew_misses]
+puts "eco: $slew_left nets newly within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
+report_worst_slack -max
+report_worst_slack -min
 set failing 0
 foreach pin $endpoint_pins {
   if { [get_property $pin slack_max] < 0 || [get_property $pin slack_min] < 0 } {
     incr failing
   }
 }
-# Nets left over the margin go to the finishing step, which resizes their
-# drivers
 if { $failing > 0 } {
   error "eco: a changed path still misses"
+}
+if { $slew_left > 0 } {
+  error "eco: nets over the final slew margin are left"
 }
