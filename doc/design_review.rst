@@ -340,7 +340,12 @@ test that does not exist.
      - ``+test=own_long_frame +several_ports``, groups
        ``own_long_frame_2ports`` to ``own_long_frame_4ports``, whose pattern
        cuts L with a 192-word express frame; the drop table allows 8, 33 and
-       76 frames per episode. The case with E of 160 words has no run.
+       76 frames per episode. ``+test=express_wait +several_ports``, group
+       ``express_wait_long_express_2ports``, two ports with E of 160 words
+       and about 5 frames allowed: it fails on the patched RTL with 9 frames
+       lost (5 and 4), because pressure comes only with the third short
+       frame after W and a round-robin turn of another port goes first
+       (runs record of the several-port bench runs, section 8).
    * - P2
      - Two ports in the page-waste case and one in the own-long-frame case
        were listed as held. Any order puts at least 224 + 2 x 192 = 608 words
@@ -395,7 +400,12 @@ test that does not exist.
        them, that a frame being dropped is aborted without a count in
        ``RX_DROPS``, and that complete frames, the turn and the priority
        carry on.
-     - No run covers it.
+     - ``+test=express_wait +several_ports``, group
+       ``express_wait_link_drop_2ports``: the link of a ranked express-wait
+       port (7 frames held, a maximum frame open) falls and rises inside
+       that frame. The frame is not delivered or counted in ``RX_DROPS``,
+       and no frame of either port is lost. A frame being dropped when the
+       link falls has no run.
    * - P7
      - Sections 11.6 and 11.8 gave 55 and 56 pages for the page-waste case
        under pressure, and section 11.5 charged one cycle per frame for the

@@ -1281,7 +1281,12 @@ E, because a turn takes express frames first and passes W over only once.
 With a 192-word frame of another port decided just before, the last W has at
 least 224 + 160 + 160 + 192 = 736 words ahead of it in any order, while it
 must be read by about 613 cycles. About 5 frames are lost, and losses start
-once both E are about 95 words or longer (by hand). With E of 192 words, as
+once both E are about 95 words or longer (by hand). Under the ranking of
+section 5.2, neither port is yet under pressure at the first choice after
+that frame, so a round-robin turn of another port can put 192 more words
+ahead of the last W, 928 in all. Each port can then lose up to 6 frames and
+the two up to 12 (by hand, 5 and 4 in the bench's run). The counts for E of
+192 words below leave that turn out. With E of 192 words, as
 when a maximum express frame M cuts a long frame L with short frames behind
 it, the last of n such ports has at most 224 + (2n - 1) x 192 words ahead of
 its W, 800, 1184 and 1568 words for two, three and four ports. A port loses
@@ -1323,10 +1328,10 @@ neither settles it.
      - None
    * - Two or more in the express-wait case, with E of about 95 words or
        more
-     - About 5 with two ports and E of 160 words; with E of 192 words at
+     - Up to 12 with two ports and E of 160 words; with E of 192 words at
        most 8, 33 and 76 for two, three and four ports (by hand)
-     - 736 words ahead of the last W with E of 160 words, 800 to 1568
-       words with E of 192 words (by hand)
+     - 736 to 928 words ahead of the last W with E of 160 words, 800 to
+       1568 words with E of 192 words (by hand)
      - None
    * - Three: page waste twice, express wait
      - Up to 1, on the express-wait port

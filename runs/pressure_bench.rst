@@ -31,11 +31,16 @@ single-port runs.
      - ``page_waste`` on 2, 3 and 4 ports, and ``page_waste_own_long_frame``
        on 3 ports
    * - ``+test=own_long_frame +several_ports``
-     - ``own_long_frame`` on 2, 3 and 4 ports, and
-       ``own_long_frame_express_wait`` on 4 ports
+     - ``own_long_frame`` on 2, 3 and 4 ports,
+       ``own_long_frame_express_wait`` on 4 ports, then
+       ``long_frame_page_waste``, ``page_waste_long_frame_express_wait`` and
+       ``long_frame_express_wait`` on 3 ports (section 8)
    * - ``+test=express_wait +several_ports``
-     - ``express_wait`` on 2, 3 and 4 ports, and
-       ``express_wait_page_waste`` on 3 ports
+     - ``express_wait`` on 2, 3 and 4 ports,
+       ``express_wait_page_waste`` on 3 ports, then
+       ``page_waste_express_wait`` on 3 ports,
+       ``express_wait_long_express`` and ``express_wait_link_drop`` on 2
+       ports, and the tie at equal headroom (section 8)
 
 Without the plusarg the three runs are unchanged. The twelve former run
 lines gave the same log on the patched and the frozen testbench, apart from
@@ -237,6 +242,35 @@ below, and every group that it does not list must not drop.
      - 0 to 3
      - 8
      - any port
+   * - ``page_waste_express_wait``
+     - 3
+     - 3
+     - 1
+     - any port
+   * - ``long_frame_page_waste``
+     - 3
+     - 2, 3
+     - 1
+     - any port
+   * - ``page_waste_long_frame_express_wait``
+     - 3
+     - 2, 3
+     - 3
+     - any port
+   * - ``long_frame_express_wait``
+     - 3
+     - 0, 2
+     - 1
+     - any port
+   * - ``express_wait_long_express``
+     - 2
+     - 0, 1
+     - 5
+     - any port
+
+The last five rows are the sets of section 8, with the counts and ports
+that section 11.8 of the specification gives for them. The count of about 5
+for the express-wait set with E of 160 words is taken as 5.
 
 The bench's own-long-frame pattern cuts L with a maximum express frame M, so
 its groups are the specification's express-wait set with an express frame of
@@ -585,7 +619,312 @@ The setup, counted, room, loaded-port and run-total checks were seen to fail
 on the bench before the drop table took its final layout, and their code did
 not change after that.
 
-8. Not checked
+8. Added sets, link drop and tie at equal headroom
+--------------------------------------------------
+
+Five groups of one episode each and one directed case were added after the
+earlier groups of two run lines, ahead of the run totals. They cover the
+three-port sets that section 11.8 of the specification lists as dropping
+under the ranking of section 5.2, the express-wait set with an express frame
+of 160 words, a link drop on a ranked port and the tie-break of the ranking.
+The first table gives what each drives. Set letters are those of the runs
+record of the pressure cases (A page waste, B own long frame, C express
+wait), taken in port order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Group or case
+     - Run line
+     - Pressured ports and pattern
+   * - ``page_waste_express_wait_3ports``
+     - ``express_wait``
+     - AAC: ports 0 and 2 page waste, port 3 express wait, 69-byte frames,
+       port 1 holds the current turn
+   * - ``long_frame_page_waste_3ports``
+     - ``own_long_frame``
+     - ABB: port 0 page waste, ports 2 and 3 long frame
+   * - ``page_waste_long_frame_express_wait_3ports``
+     - ``own_long_frame``
+     - ABC: port 0 page waste, port 2 long frame, port 3 express wait
+   * - ``long_frame_express_wait_3ports``
+     - ``own_long_frame``
+     - BBC: ports 0 and 2 long frame, port 3 express wait
+   * - ``express_wait_long_express_2ports``
+     - ``express_wait``
+     - Ports 0 and 1, each with W cut by an express frame E of 1284 bytes
+       (160 output words), then 64-byte preemptable frames for 2400 line
+       words. Ports 2 and 3 complete preempted pairs, port 3 holds the
+       current turn.
+   * - ``express_wait_link_drop_2ports``
+     - ``express_wait``
+     - ``express_wait_2ports`` with a maximum preemptable frame X on port 0
+       300 line words after W. The link of port 0 falls 120 cycles into X
+       and rises 300 cycles later, inside X.
+   * - Tie at equal headroom (``rank_tie``)
+     - ``express_wait``
+     - Ports 0 and 2 at equal headroom, heads of both classes (below)
+
+A long frame port is case B of the model: a maximum preemptable frame L
+ending at line word 1680, then 64-byte preemptable frames for 1800 line
+words, with no express frame inside L. The bench's ``own_long_frame``
+pattern cuts L with a 192-word express frame, which makes it an
+express-wait port with a long E, so it was not used for these sets. A long
+frame port reaches 5 descriptors only at its fourth short frame, and a port
+with a 160-word E at its third short frame after W, so for these two the
+setup check takes the key frame (L or W) as the frame that must be complete
+by the choice after the current turn.
+
+The link drop is made while port 0 holds at least 5 frames and X is open,
+so the port is under pressure and ranked. X is taken out of the receive
+model, as the block flushes it without a count. The checks of section 3 then
+also show that X does not come out, that ``RX_DROPS`` does not count it,
+that the rest of X after the link rises adds no receive error, and that
+neither port drops a frame, as the set of two express-wait ports is held.
+The frames held at the drop are printed as
+``link_drop_frames_held_express_wait_link_drop_2ports``.
+
+In the tie case the output is stopped behind a maximum express frame of
+port 1 while ports 0 and 2 receive the same frame sizes in step: a maximum
+frame, a 64-byte frame, three 64-byte preemptable frames and an open
+maximum preemptable frame. Port 0's maximum frame is express and its 64-byte
+frame preemptable, and port 2 has the classes the other way round. Both
+ports then hold 6 descriptors and about 35 pages, a headroom of 20 pages,
+and both are receiving. Section 5.2 ranks first the port whose next frame
+has 1024 bytes or more, so port 0's maximum express frame must be the first
+frame of ports 0 and 2 after port 1's frame, although port 2 comes first in
+order after port 1. The bench checks that both open frames span the choice
+and that both ports hold the same number of frames then, and prints
+``rank_tie_first_port`` and ``rank_tie_frames_held_port0`` and ``2``.
+
+The figures per port below are in the order ports 0 / 1 / 2 / 3, from
+``make eco-sim`` (patched RTL) and ``make eco-sim-frozen`` (frozen RTL)
+with ``eco/frer_tb.patch`` as delivered. Peak pages are ``PAGE_PEAK`` and
+frames held the bench estimate of the descriptors in use, as in section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 14 8 14
+
+   * - Group, patched RTL
+     - Peak pages
+     - Frames held
+     - Drops
+     - Most
+     - Wait (cycles)
+   * - ``page_waste_express_wait_3ports``
+     - 60 / 41 / 54 / 41
+     - 13 / 2 / 13 / 14
+     - 0 / 0 / 0 / 0
+     - 0
+     - 727
+   * - ``long_frame_page_waste_3ports``
+     - 54 / 38 / 31 / 35
+     - 14 / 2 / 16 / 16
+     - 0 / 0 / 0 / 0
+     - 0
+     - 766
+   * - ``page_waste_long_frame_express_wait_3ports``
+     - 54 / 38 / 31 / 42
+     - 14 / 2 / 13 / 13
+     - 0 / 0 / 0 / 0
+     - 0
+     - 651
+   * - ``long_frame_express_wait_3ports``
+     - 31 / 33 / 28 / 42
+     - 14 / 2 / 17 / 14
+     - 0 / 0 / 0 / 0
+     - 0
+     - 791
+   * - ``express_wait_long_express_2ports``
+     - 50 / 54 / 59 / 54
+     - 17 / 17 / 3 / 3
+     - 5 / 4 / 0 / 0
+     - 9
+     - 855
+   * - ``express_wait_link_drop_2ports``
+     - 35 / 41 / 51 / 52
+     - 9 / 12 / 3 / 3
+     - 0 / 0 / 0 / 0
+     - 0
+     - 637
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 14 8 14
+
+   * - Group, frozen RTL
+     - Peak pages
+     - Frames held
+     - Drops
+     - Most
+     - Wait (cycles)
+   * - ``page_waste_express_wait_3ports``
+     - 61 / 34 / 54 / 43
+     - 14 / 2 / 12 / 17
+     - 0 / 0 / 0 / 0
+     - 0
+     - 702
+   * - ``long_frame_page_waste_3ports``
+     - 54 / 37 / 31 / 35
+     - 14 / 2 / 17 / 17
+     - 0 / 0 / 1 / 4
+     - 5
+     - 982
+   * - ``page_waste_long_frame_express_wait_3ports``
+     - 54 / 31 / 31 / 44
+     - 12 / 2 / 14 / 16
+     - 0 / 0 / 0 / 0
+     - 0
+     - 830
+   * - ``long_frame_express_wait_3ports``
+     - 32 / 33 / 28 / 43
+     - 17 / 2 / 12 / 17
+     - 1 / 0 / 0 / 2
+     - 1
+     - 840
+   * - ``express_wait_long_express_2ports``
+     - 50 / 54 / 51 / 55
+     - 17 / 17 / 3 / 3
+     - 11 / 14 / 0 / 0
+     - 25
+     - 855
+   * - ``express_wait_link_drop_2ports``
+     - 35 / 39 / 51 / 52
+     - 9 / 13 / 3 / 3
+     - 0 / 0 / 0 / 0
+     - 0
+     - 630
+
+The frames held at the link drop were 7 on both RTL versions. In the tie
+case both ports held 6 frames at the choice on both, and the first frame out
+was port 0's maximum express frame on the patched RTL and port 2's 64-byte
+express frame on the frozen RTL.
+
+The table below sets the drops of each set against the figure that section
+11.8 of the specification states and against the model (runs record of the
+pressure cases, section 6, new rule and clairvoyant arbiter, at the model's
+worst timing). The bench runs one timing of each set, so a figure under the
+model's is no proof that the set holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 18 14 14
+
+   * - Set
+     - Specification
+     - Model, new / clairvoyant
+     - Patched
+     - Frozen
+   * - AAC
+     - Up to 1, express-wait port
+     - 1 / 0
+     - 0
+     - 0
+   * - ABB
+     - Up to 1, long frame port
+     - 1 / 0
+     - 0
+     - 5 (fails)
+   * - ABC
+     - Up to 3, B and C ports
+     - 3 / 0
+     - 0
+     - 0
+   * - BBC
+     - Up to 1, long frame port
+     - 1 / 1
+     - 0
+     - 3, 2 on port 3 (fails)
+   * - Two ports, E of 160 words
+     - About 5 (by hand)
+     - Not modelled
+     - 9 (fails)
+     - 25 (fails)
+   * - Two ports express wait, link drop
+     - 0 (set held)
+     - 0 / 0 (CC)
+     - 0
+     - 0
+
+The express-wait set with E of 160 words fails on the patched RTL, with 5
+and 4 frames lost on ports 0 and 1 against about 5 for the set. Section 11.8
+counts 224 + 160 + 160 + 192 = 736 words ahead of the last W. In the run
+neither port is under pressure at the choice after the current turn,
+because W and E hold 44 pages and 2 descriptors and pressure comes with the
+third short frame after W. That choice goes by round robin to port 2's
+maximum express frame, so the last W (port 0) has 928 words ahead of it and
+waits 855 cycles against about 613. The output order from the current turn
+on was port 3 E, port 2 E, E of port 0, E of port 1, W of port 1, W of port
+0::
+
+    BENCH FAIL at 943703.9 ns (core cycle 73727): express_wait_long_express_2ports: episode 1 dropped 9 frames, 5 allowed
+
+The count of about 5 assumes that both ports are ranked from the choice
+after the current turn. The check is left at the specification's figure, so
+the line ``+test=express_wait +several_ports`` fails on the patched RTL
+until section 11.8 or the arbitration is revised. On the frozen RTL the
+three several-port lines fail as before, and also on ABB (5 against 1), BBC
+(2 held drops on port 3), the set with E of 160 words (25 against 5) and
+the tie case::
+
+    BENCH FAIL at 1080250.0 ns (core cycle 84395): rank tie: frame 1458 (port 2,     express, 64 bytes, ...) left first after frame 1450 (port 1,     express, 1536 bytes, ...), frame 1451 (port 0,     express, 1536 bytes, ...) expected
+
+The mutants check of sign-off (``signoff run signoff/frer_eco.toml --only
+bench,mutants -j 4``, after ``make eco-source``) was run on a scratch copy
+of the patched sources in which only the count for the set with E of 160
+words was raised to 9, because with a failing run no mutant can be judged.
+Mutant 29 (``use_express[0]`` inverted as the condition of the
+tie-break in ``rank``) was caught by the tie case, with the same message as
+on the frozen RTL. The drawn set caught 28 of 30 (27 before the tie case)
+and 20 of 20 in control logic. Mutants 9 (``clk_func`` inverted at the
+receive clock multiplexer of port 1) and 16 (bit 5 of ``open_word`` stuck at
+0 in the buffer manager of port 0) still survive. 8, 13 and 19 were set
+aside by sign-off's rule and 23, 30 and 107 proved equivalent, as before.
+
+Each new check was seen to fail on a bad input:
+
+* Tie. The frozen RTL, and mutant 29 in the mutants check, as above. With
+  the output restarted before the open frames began, the setup part
+  failed: ``pattern: rank tie: frame 1456 (port 0, preemptable, 1536 bytes,
+  ...) was not open at the choice after frame 1450`` and ``pattern: rank
+  tie: ports 0 and 2 held 1 and 1 frames at the choice``.
+* Link drop. With X left in the receive model: ``express_wait_link_drop_2ports:
+  port 0 lost 1 frames and RX_DROPS counted 0`` and ``RX_DROPS(0) is 5, 6
+  expected``. With the bound raised to 8 frames held: ``pattern:
+  express_wait_link_drop_2ports: port 0 held 7 frames at the link drop, not
+  under pressure``.
+* Drop counts of the new rows. The patched RTL itself for E of 160 words,
+  and the frozen RTL for ABB and BBC, as above.
+* Setup of the new port patterns. A first version that ended W, not E, at
+  line word 1680 gave ``pattern: express_wait_long_express_2ports sent frame
+  1218 (port 0, express, 1284 bytes, ...) ahead of frame 1338 (port 3,
+  express, 1536 bytes, ...)``.
+
+The additions lengthen two runs by 42,029 core cycles together (0.54 ms of
+simulated time), as in the table below. In sign-off's bench check the twelve
+runs took 32.5 s together with the delivered bench, against 31.8 s before
+the additions. The same runs took 42.6 s in the bench check of the scratch
+mutants run, while other jobs held the machine at a load average of about
+11, and sign-off noted that they were over its 40 s. The margin under 40 s
+is thus about 7 s on a quiet machine and none on a busy one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Core cycles before
+     - Core cycles with the additions
+   * - ``own_long_frame +several_ports``
+     - 54,342
+     - 72,674
+   * - ``express_wait +several_ports``
+     - 61,558
+     - 85,255
+
+9. Not checked
 --------------
 
 The descriptors in use are not visible at the pins. The frames held are a
@@ -615,3 +954,20 @@ The single-port runs keep their bounds of 306 cycles for F, 57 pages and
 630 cycles for L. The revised sections 11.6 to 11.8 give about 250 cycles,
 55 or 56 pages and 603 cycles under the ranking, and those runs were not
 changed to them.
+
+Each set of section 8 is run at one timing and one frame size (69 bytes
+behind F and W, 64 bytes behind L), so its drops on the patched RTL (0 for
+AAC, ABB, ABC and BBC) say nothing of the model's worst timing, where the new
+rule drops 1 to 3 frames.
+
+The tie case shows the tie-break for a port whose next frame is its express
+frame. A tie in which a port's next frame is a passed-over preemptable frame
+is not driven. Equal headroom is checked through the frames held, and the
+pages (about 35 of 64 at the choice, so that descriptors set the headroom)
+follow from the frame sizes, not from a register read.
+
+The link drop covers a ranked port whose complete frames carry on and whose
+open frame is flushed. A frame being dropped for want of a descriptor or a
+page when the link falls, which section 5.2 says is not counted in
+``RX_DROPS``, has no run, and the 24 cycles of rank after the abort are not
+observed.
