@@ -36,3 +36,6 @@ functional_eco_run4,b69cc4f,functional eco,,,,,,,67 changed and 52 new registers
 rebuild_eco12,b69cc4f from a fresh clone,functional eco,,,,,,,release 1.1 ECO DEF b26a084b and ECO DEF 86ad1850 netlist 5a784a9a equal to the working tree's; 43 min
 signoff_eco12,ECO layout of b69cc4f (DEF 86ad1850),signoff,,,,,,,signoff/frer_eco.toml: failed routing and lvs (two li1 shorts at the resized rebuffer5374) and 19 checks passed; core tree 3.501 ns skew 0.460 ns at ss (1 ps over); scan shift and reset checks pass; see signoff_eco12.rst
 rebuild_all_13,e91eee1 working tree,functional eco,,,,,,,empty build folder; make functional-eco rebuilt release 1.1 and the ECO in 20 min on 8 threads; ECO DEF 86ad1850 netlist 5a784a9a as before
+functional_eco_run4_rebuilt,b69cc4f scripts on the release 1.1 database,functional eco,,,,2836,12,,run 4 and its finishing step rebuilt for comparison; 1648 cells added by repair; 5 hold cells; finishing step router report 12 violations (route_check fails on it)
+signoff_eco_run5a,working tree before 36e2e61 (leaf rule on post-edit arrivals),signoff,,,,,,,frer_eco.toml full run; every check passed but routing and lvs which failed only on their stale pending rows for the run 4 shorts
+functional_eco_run5,36e2e61,functional eco,0.21,,0.14,2318,0,,global placement of the new cells; 1390 cells added by repair; 2 hold cells; router 0 violations and 0 unreached pins; DEF 06d758f4 equal in a fresh clone of 7da6738
