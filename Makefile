@@ -94,12 +94,12 @@ clock-levels:
 	for log in $(CLOCK_LEVELS_DIR)/*.log; do echo "== $$log"; grep -v "^\[" $$log | grep -v "^Stack\|^ *[0-9]*# "; done; exit $$status
 
 # ------------------------------------------------------------------------------
-# Layout picture of the README, from the ECO layout
+# Layout picture of the README, from the functional ECO layout
 # ------------------------------------------------------------------------------
 
-readme-picture: eco
+readme-picture: functional-eco
 	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/eco/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_LAYOUT)/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
 	  PICTURE_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACTS)" \
 	  openroad -no_init -no_splash -exit flow/scripts/final_picture.tcl > $(BUILD)/picture/frer.log 2>&1
 	convert $(BUILD)/picture/frer.png -resize 480x -colors 32 PNG8:runs/frer_layout.png
