@@ -10,7 +10,7 @@ The ``frer`` block is delivered as a hard macro in sky130hd, 2425.12 x 3155.20
 um, with ten SRAMs inside. Its pins, registers and cycle behaviour are given
 in Clatskanie-FRER interfaces, and its resets and clock stop in the
 Clatskanie-FRER reset and clock-stop note. The figures below are from the
-ECO layout of release 1.2 (built from commit b69cc4f), measured by
+ECO layout of release 1.2 (built from commit 3ce169d), measured by
 ``make eco-handoff``, where they changed from release 1.1 (clock latencies and
 scan chains), and otherwise from the layout of release 1.1 (commit 34ab87d),
 measured by ``make handoff-figures``,
@@ -54,11 +54,12 @@ measured by ``make handoff-figures``,
        differs by corner, so that mode has one file per corner.
 
 The models agree with the block's own timing to 0.1 ps in setup, hold and
-clock latency at every compared pin and corner of release 1.1. Output maxima
-of the models lie up to 11.3 ps later than the block at ss_100C_1v60 (all on
-``reg_rdata``; 28 of the 492 compared values differ by more than 5 ps, the
-largest at ``reg_rdata[10]``), up to 6.8 ps at tt_025C_1v80 and 2.7 ps at
-ff_n40C_1v95, and output minima up to 3.8 ps earlier, so the models err on
+clock latency at every compared pin and corner of release 1.1, where output
+maxima of the models lay up to 11.3 ps later than the block at ss_100C_1v60
+(all on ``reg_rdata``) and output minima up to 3.8 ps earlier. On the ECO
+layout of release 1.2 the largest difference of the 492 compared values is
+11.4 ps at ss_100C_1v60 (``reg_rdata[10]``), 6.8 ps at tt_025C_1v80 and 2.6
+ps at ff_n40C_1v95, so the models err on
 the safe side of the parent's setup and hold checks.
 Release 1.0's model gave ``reg_rdata[29]`` 1.46 ns more than the block: there
 one ECO buffer beside ``scan_out[7]`` drove both ports from the register; on
@@ -89,16 +90,16 @@ with the neighbouring blocks.
    * - ``core_clk``
      - ``core_clk``
      - func
-     - 2.746
-     - 3.494
-     - 1.038
-     - 1.348
+     - 2.743
+     - 3.491
+     - 1.036
+     - 1.344
    * - ``mgmt_clk``
      - ``mgmt_clk``
      - func
-     - 5.097
-     - 5.662
-     - 1.909
+     - 5.094
+     - 5.658
+     - 1.908
      - 2.124
    * - ``rx0_clk``
      - ``rx0_clk``
@@ -131,16 +132,16 @@ with the neighbouring blocks.
    * - ``mgmt_clk``
      - ``scan_clk``
      - shift
-     - 3.485
-     - 5.784
-     - 1.314
-     - 2.196
+     - 3.481
+     - 5.776
+     - 1.313
+     - 2.192
 
 The specification asks for a core tree of at most 3.5 ns with a skew of at
-most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the release 1.1
-layout ``make clock-report`` gives 3.497 ns with 0.460 ns of skew for the
-core tree at ss_100C_1v60, and 1.347 ns with 0.198 ns of skew at
-ff_n40C_1v95 (release 1.1 run). The table above comes from
+most 0.6 ns at ss_100C_1v60, SRAM clock pins included. On the ECO layout of
+release 1.2 ``make eco-clock-report`` gives 3.497 ns with 0.460 ns of skew
+for the core tree at ss_100C_1v60, and 1.347 ns with 0.198 ns of skew at
+ff_n40C_1v95, as on release 1.1 (release run of 1.2). The table above comes from
 ``make handoff-figures`` on the same layout, timed by the router's timer on
 the hand-off SPEF. It counts every register, latch and SRAM clock pin behind
 the pin, the clock gates' latches included, so its earliest core arrival lies
@@ -221,13 +222,13 @@ the final layout, 14,109 flops in all.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1758
+     - 1759
      - 2
      - mgmt, core
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1766
+     - 1765
      - 2
      - mgmt, core
    * - 3
