@@ -342,10 +342,11 @@ test that does not exist.
        cuts L with a 192-word express frame; the drop table allows 8, 33 and
        76 frames per episode. ``+test=express_wait +several_ports``, group
        ``express_wait_long_express_2ports``, two ports with E of 160 words
-       and about 5 frames allowed: it fails on the patched RTL with 9 frames
-       lost (5 and 4), because pressure comes only with the third short
-       frame after W and a round-robin turn of another port goes first
-       (runs record of the several-port bench runs, section 8).
+       and about 5 frames allowed at first: it failed on the patched RTL
+       with 9 frames lost (5 and 4), because pressure comes only with the
+       third short frame after W and a round-robin turn of another port goes
+       first. Section 11.8 now counts that turn and allows up to 12, and the
+       run passes (runs record of the several-port bench runs, section 8).
    * - P2
      - Two ports in the page-waste case and one in the own-long-frame case
        were listed as held. Any order puts at least 224 + 2 x 192 = 608 words

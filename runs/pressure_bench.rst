@@ -265,12 +265,14 @@ below, and every group that it does not list must not drop.
    * - ``express_wait_long_express``
      - 2
      - 0, 1
-     - 5
+     - 12
      - any port
 
 The last five rows are the sets of section 8, with the counts and ports
-that section 11.8 of the specification gives for them. The count of about 5
-for the express-wait set with E of 160 words is taken as 5.
+that section 11.8 of the specification gives for them. The count for the
+express-wait set with E of 160 words was first taken as 5, from the "about
+5" that the section then gave, and is 12 since the section's correction
+below.
 
 The bench's own-long-frame pattern cuts L with a maximum express frame M, so
 its groups are the specification's express-wait set with an express frame of
@@ -838,9 +840,9 @@ model's is no proof that the set holds.
      - 0
      - 3, 2 on port 3 (fails)
    * - Two ports, E of 160 words
-     - About 5 (by hand)
+     - About 5 (by hand) when first run, up to 12 (by hand) since
      - Not modelled
-     - 9 (fails)
+     - 9 (failed against 5, passes against 12)
      - 25 (fails)
    * - Two ports express wait, link drop
      - 0 (set held)
@@ -848,9 +850,9 @@ model's is no proof that the set holds.
      - 0
      - 0
 
-The express-wait set with E of 160 words fails on the patched RTL, with 5
+The express-wait set with E of 160 words failed on the patched RTL, with 5
 and 4 frames lost on ports 0 and 1 against about 5 for the set. Section 11.8
-counts 224 + 160 + 160 + 192 = 736 words ahead of the last W. In the run
+then counted 224 + 160 + 160 + 192 = 736 words ahead of the last W. In the run
 neither port is under pressure at the choice after the current turn,
 because W and E hold 44 pages and 2 descriptors and pressure comes with the
 third short frame after W. That choice goes by round robin to port 2's
@@ -861,20 +863,25 @@ on was port 3 E, port 2 E, E of port 0, E of port 1, W of port 1, W of port
 
     BENCH FAIL at 943703.9 ns (core cycle 73727): express_wait_long_express_2ports: episode 1 dropped 9 frames, 5 allowed
 
-The count of about 5 assumes that both ports are ranked from the choice
-after the current turn. The check is left at the specification's figure, so
-the line ``+test=express_wait +several_ports`` fails on the patched RTL
-until section 11.8 or the arbitration is revised. On the frozen RTL the
-three several-port lines fail as before, and also on ABB (5 against 1), BBC
-(2 held drops on port 3), the set with E of 160 words (25 against 5) and
-the tie case::
+The count of about 5 assumed that both ports are ranked from the choice
+after the current turn. Section 11.8 was corrected to count the round-robin
+turn that can come first, up to 928 words ahead of the last W, up to 6
+frames a port and 12 for the set (by hand), and the bench's count for the
+set followed it. The arbitration was not changed, so a clairvoyant
+arbitration would lose fewer frames in this set than the ranking does. With
+the corrected count the patched bench passes 12 of 12 runs (``make eco-sim``
+and sign-off's bench check of the release run). On the frozen RTL the three
+several-port lines fail as before, and also on ABB (5 against 1), BBC (2
+held drops on port 3), the set with E of 160 words (25) and the tie case::
 
     BENCH FAIL at 1080250.0 ns (core cycle 84395): rank tie: frame 1458 (port 2,     express, 64 bytes, ...) left first after frame 1450 (port 1,     express, 1536 bytes, ...), frame 1451 (port 0,     express, 1536 bytes, ...) expected
 
 The mutants check of sign-off (``signoff run signoff/frer_eco.toml --only
-bench,mutants -j 4``, after ``make eco-source``) was run on a scratch copy
-of the patched sources in which only the count for the set with E of 160
-words was raised to 9, because with a failing run no mutant can be judged.
+bench,mutants -j 4``, after ``make eco-source``) was first run on a scratch
+copy of the patched sources in which only the count for the set with E of
+160 words was raised to 9, because with a failing run no mutant can be
+judged. The release run's mutants check on the delivered bench gave the
+same result.
 Mutant 29 (``use_express[0]`` inverted as the condition of the
 tie-break in ``rank``) was caught by the tie case, with the same message as
 on the frozen RTL. The drawn set caught 28 of 30 (27 before the tie case)
@@ -895,8 +902,9 @@ Each new check was seen to fail on a bad input:
   expected``. With the bound raised to 8 frames held: ``pattern:
   express_wait_link_drop_2ports: port 0 held 7 frames at the link drop, not
   under pressure``.
-* Drop counts of the new rows. The patched RTL itself for E of 160 words,
-  and the frozen RTL for ABB and BBC, as above.
+* Drop counts of the new rows. The patched RTL itself for E of 160 words
+  against the first count of 5, and the frozen RTL for ABB and BBC, as
+  above.
 * Setup of the new port patterns. A first version that ended W, not E, at
   line word 1680 gave ``pattern: express_wait_long_express_2ports sent frame
   1218 (port 0, express, 1284 bytes, ...) ahead of frame 1338 (port 3,
