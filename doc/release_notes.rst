@@ -13,8 +13,9 @@ replaced release 1.0 (sections 1 to 4).
 =============
 
 Release 1.0 of the ``frer`` block is the layout built by ``make signoff`` from
-commit 6b254fd. The tag ``v1.0`` marks the last commit of the release,
-which differs from 6b254fd in documents and records only. ``make signoff``
+commit 6b254fd. The last commit of the release is 5252a5d, which differs
+from 6b254fd in documents and records only. The repository holds no release
+tags. ``make signoff``
 from a fresh clone of either commit rebuilds the same layout and figures, and
 ``make handoff`` writes the views.
 
@@ -145,9 +146,9 @@ a time.
 =============
 
 Release 1.1 of the ``frer`` block is the layout built by ``make signoff`` from
-commit 34ab87d. The tag ``v1.1`` marks the last commit of the release, which
-differs from 34ab87d in documents, records, the clock report scripts and one
-comment of the pre-tree hook only. It replaces release 1.0. The RTL, the synthesized netlist, the outline,
+commit 34ab87d. The last commit of the release is 9ce0b00, which differs
+from 34ab87d in documents, records, the clock report scripts and one comment
+of the pre-tree hook only. It replaces release 1.0. The RTL, the synthesized netlist, the outline,
 the pins and the testbench are those of release 1.0; the layout scripts of the
 core clock tree changed.
 
@@ -276,8 +277,8 @@ several-port runs the patch ``eco/frer_tb.patch`` (with
 ``make functional-eco`` builds the ECO layout into
 ``build/functional_eco/layout`` from the release 1.1 layout, which ``make``
 rebuilds byte for byte. Its sign-off configuration is
-``signoff/frer_eco.toml``. Release 1.2 is not yet signed off (section 11),
-and no tag ``v1.2`` is set.
+``signoff/frer_eco.toml``. The release commit is 3ce169d, whose ECO layout
+``make signoff`` built and judged from a fresh clone (section 11).
 
 10 Changes in 1.2
 =================
@@ -295,35 +296,89 @@ and no tag ``v1.2`` is set.
   them. The review of the rule added findings P1 to P7 to the design review.
 - The bench's page-waste, own-long-frame and express-wait runs also drive two,
   three and four ports under pressure at once (``+several_ports``), still
-  twelve runs (``runs/pressure_bench.rst``). On the frozen RTL these three
-  runs fail; on the patched RTL all twelve pass.
+  twelve runs (``runs/pressure_bench.rst``). They also drive the three-port
+  sets that the ranking may drop, an express frame of 160 words ahead of a
+  waiting frame, a link drop on a ranked port and two ranked ports at equal
+  headroom with heads of both classes. On the frozen RTL these three runs
+  fail; on the patched RTL all twelve pass.
+- The run of the 160-word express case lost 9 frames against the "about 5"
+  that section 11.8 first gave. The section's count had left out a
+  round-robin turn taken before either port is ranked, and it now gives up
+  to 12 for that set.
 - The ECO stage (``flow/scripts/eco_cones.py``,
-  ``flow/scripts/functional_eco.tcl``, ``flow/scripts/eco_finish.tcl``)
-  brings in the changed cones with every unchanged cell locked
-  (``runs/eco_arbiter.rst``).
+  ``flow/scripts/functional_eco.tcl``, ``flow/scripts/route_check.tcl``)
+  brings in the changed cones with every unchanged cell locked. The global
+  placer spreads the new cells onto free sites, repair resizes slew drivers
+  within its passes, nets with li1 under new, moved or resized cells are
+  routed again, and the stage fails on any router violation or unreached
+  pin (``runs/eco_arbiter.rst``, section 4).
 - In a link loss the port's rank lapses 24 core cycles after its open
   frames are discarded (reset and clock-stop note).
 
 
-11 Status of 1.2
-================
+11 Sign-off of 1.2
+==================
 
-``signoff run signoff/frer_eco.toml --record`` on the ECO layout built from
-commit b69cc4f failed ``routing`` and ``lvs`` on two li1 shorts at a driver
-that the finishing step resized in place; the other 19 checks passed,
-among them equivalence, bench, coverage, mutants, frozen and size
-(``runs/signoff_eco12.rst``). ``signoff/frer.toml`` passes on the release
-1.1 layout rebuilt from the frozen files (31 passed). On the ECO layout the
-scan shift and reset checks pass, the core tree is 3.501 ns at
-ss_100C_1v60 (1 ps over its target) and the link-drop timing run was not
-run. No ``--release`` run and no fresh-clone ``make signoff`` of both
-configurations were made.
+``make signoff`` in a fresh clone of commit 3ce169d with an empty build
+folder rebuilt release 1.1 from the frozen files (ECO-stage DEF b26a084b)
+and the ECO layout (DEF 06d758f4), and judged both
+(``runs/signoff_release12.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS frer: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS frer_eco: 31 passed; not applicable: levels, faults, record
+
+``signoff run signoff/frer_eco.toml --release -j 8`` in the same clone
+applied the release bars to the ECO layout and found every recorded figure
+unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS frer_eco: 32 passed; not applicable: levels, faults
+
+The table below gives the main figures of the ECO layout from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Worst setup slack, func, ss_100C_1v60
+     - +0.410 ns
+     - +1.076 ns
+   * - Worst hold slack, shift, ff_n40C_1v95
+     - +0.126 ns
+     - +0.127 ns
+   * - Core tree at ss_100C_1v60, insertion and skew
+     - 3.497 ns, 0.460 ns
+     - 3.497 ns, 0.460 ns
+   * - Power, workload run at tt_025C_1v80
+     - 161.54 mW
+     - 161.02 mW
+   * - Static IR drop
+     - 0.022 %
+     - 0.022 %
+   * - Placed cells, utilization
+     - 81,952, 49.61 %
+     - 80,311, 49.46 %
+
+On the ECO layout the scan shift check, the four-state reset check, the
+clock report, the hand-off check and the link-drop timing run (8 of 8
+runs) pass.
 
 12 Open items of 1.2
 ====================
 
-``signoff/pending`` lists the shorts (``frer_eco:routing``,
-``frer_eco:lvs``), the core tree insertion on the ECO layout, the link-drop
-timing run on the ECO netlist, and the three sets of three ports under
-pressure that a clairvoyant arbitration holds but the ranking drops 1 to 3
-frames on (``buffer_pressure_several_ports``).
+``signoff/pending`` keeps the three sets of three ports under pressure that
+a clairvoyant arbitration holds in the model but the ranking may drop 1 to
+3 frames on (``buffer_pressure_several_ports``). Their bench runs dropped
+none, at one timing each.
+
+Known weaknesses: the figures of section 11.8 for express frames of 192
+words leave out the round-robin turn that the 160-word run showed; the
+arbiter region's global-route congestion fell by only a sixth with the new
+placement; mutants 9 and 16 survive as in 1.1; the link-drop check drops
+ports 0 and 3 one at a time.
