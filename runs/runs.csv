@@ -41,5 +41,5 @@ signoff_eco_run5a,working tree before 36e2e61 (leaf rule on post-edit arrivals),
 functional_eco_run5,36e2e61,functional eco,0.21,,0.14,2318,0,,global placement of the new cells; 1390 cells added by repair; 2 hold cells; router 0 violations and 0 unreached pins; DEF 06d758f4 equal in a fresh clone of 7da6738
 signoff_release12,3ce169d from a fresh clone,signoff,0.410,0.0,0.126,,0,869491,make signoff with --record; frer_eco.toml SIGNOFF PASS 31 passed and frer.toml SIGNOFF PASS 30 passed; core tree 3.497 ns skew 0.460 ns at ss; power 161.54 mW; 81952 placed; see signoff_release12.rst
 eco_handoff12,7da6738 clone (ECO DEF 06d758f4),handoff,,,,,,,make eco-handoff; 14 of 14 views; models within 11.4 ps at ss_100C_1v60; 1309 s
-signoff_release12_bars,3ce169d from a fresh clone,signoff --release,0.410,0.0,0.126,,0,869491,release bars on the release 1.2 ECO layout; SIGNOFF PASS 32 passed 2 not applicable; record 462 of 462 items unchanged; 77 min
+signoff_release12_bars,3ce169d from a fresh clone,signoff --release,0.410,0.0,0.126,,0,869491,release bars on the release 1.2 ECO layout; SIGNOFF PASS 32 passed 2 not applicable; record 462 of 462 items unchanged; 67 min
 ci17,3ce169d from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside sign-off runs; 9 passed 0 failed; 14 min

@@ -160,7 +160,7 @@ two (section 5).
 ``signoff run signoff/frer_eco.toml --release -j 8 --out
 build/signoff/release_eco`` was run in the same clone and build folder,
 started as soon as the sign-off runs of ``make signoff`` had recorded their
-figures, beside the project's checks. It took 77 minutes and ended with the
+figures, beside the project's checks. It took 67 minutes and ended with the
 line below. Its ``record`` check found all 462 recorded items unchanged, and
 no check failed.
 
