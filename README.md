@@ -43,7 +43,9 @@ empty build folder (`runs/signoff_release12.rst`):
   in the same clone, gave SIGNOFF PASS, 32 passed, with all 462 recorded
   figures unchanged.
 
-Release 1.2 is the layout of commit 3ce169d. The repository holds no release
+The project's checks on the ECO layout (scan shift, four-state reset, clock
+trees, link-drop timing and hand-off views) pass as well, so release 1.2,
+the layout of commit 3ce169d, is signed off. The repository holds no release
 tags; the release notes name each release by its commit.
 
 ## Targets and measured results
