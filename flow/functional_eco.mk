@@ -14,7 +14,7 @@ ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tb/runs.txt 
                     flow/functional_eco.mk
 ECO_SYNTH_INPUTS  = $(FLOW_STAMPS)/eco_source $(FLOW_SDC_FILES) $(FLOW_SRAM_VIEWS) tools/synth.tcl tools/tools.mk
 ECO_LAYOUT_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/eco_synth flow/scripts/eco_cones.py flow/scripts/eco_frozen.py \
-                    flow/scripts/functional_eco.tcl flow/scripts/route_check.tcl flow/scripts/pre_grt_hook.tcl flow/scripts/gds_pins.py \
+                    flow/scripts/functional_eco.tcl flow/scripts/route_check.tcl flow/scripts/eco_procs.tcl flow/scripts/pre_grt_hook.tcl flow/scripts/gds_pins.py \
                     flow/scripts/gds_fill_holes.py
 
 .PHONY: eco-source eco-synth functional-eco eco-frozen eco-sim eco-sim-frozen

@@ -25,6 +25,7 @@ foreach {layer ohms} $::env(ECO_CUT_OHMS) {
 }
 
 source $::env(FLOW_SCRIPTS)/route_check.tcl
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -177,13 +178,6 @@ proc added_insts { } {
     }
   }
   return $found
-}
-
-proc touch { net } {
-  global touched_nets
-  if { $net ne "NULL" && ![$net isSpecial] } {
-    dict set touched_nets [$net getName] 1
-  }
 }
 
 proc find_master { name } {
@@ -490,107 +484,6 @@ puts [format "eco: %d cells placed, %d of them over 20 um from their start, at m
 # Wires under new, moved and resized cells
 # -----------------------------------------------------------------------------
 
-# The cells' pins are on li1, so any li1 wire or contact of another net
-# within spacing of a cell's outline shorts or crowds it. Such nets lose
-# their wires with the touched ones. Only nets on cells within 20 um are
-# searched, since li1 wires stay near their own pins.
-proc li1_boxes { net } {
-  set boxes {}
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return $boxes
-  }
-  set paths  [odb::dbWirePathItr]
-  set path   [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $pshape] } {
-      set shape [$pshape cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if { $layer eq "li1" } {
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $boxes
-}
-
-proc clear_under { insts } {
-  global block dbu
-  set reach  [expr {20 * $dbu}]
-  set spacing [expr {round(0.17 * $dbu)}]
-  set buckets [dict create]
-  foreach other [$block getInsts] {
-    lassign [$other getLocation] x y
-    dict lappend buckets "[expr {$x / $reach}] [expr {$y / $reach}]" $other
-  }
-  set own [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" } {
-        dict set own [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  set shapes  [dict create]
-  set cleared [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $spacing}]
-    set y0 [expr {[$box yMin] - $spacing}]
-    set x1 [expr {[$box xMax] + $spacing}]
-    set y1 [expr {[$box yMax] + $spacing}]
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $reach}]
-    set row    [expr {$y / $reach}]
-    for { set i -1 } { $i <= 1 } { incr i } {
-      for { set j -1 } { $j <= 1 } { incr j } {
-        set key "[expr {$column + $i}] [expr {$row + $j}]"
-        if { ![dict exists $buckets $key] } {
-          continue
-        }
-        foreach other [dict get $buckets $key] {
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if { $net eq "NULL" || [$net isSpecial] } {
-              continue
-            }
-            set name [$net getName]
-            if { [dict exists $own $name] || [dict exists $cleared $name] } {
-              continue
-            }
-            if { ![dict exists $shapes $name] } {
-              dict set shapes $name [li1_boxes $net]
-            }
-            foreach shape [dict get $shapes $name] {
-              lassign $shape sx0 sy0 sx1 sy1
-              if { $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 } {
-                dict set cleared $name [$inst getName]
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  global report
-  dict for {name cell} $cleared {
-    touch [$block findNet $name]
-    puts $report "clear $name under $cell"
-  }
-  return [dict size $cleared]
-}
-
 puts "eco: [clear_under [added_insts]] nets with li1 under the placed cells lose their wires"
 
 # -----------------------------------------------------------------------------
@@ -823,25 +716,6 @@ proc slew_misses { } {
     }
   }
   return [dict size $slew_nets]
-}
-
-# Next drive strength of the same function, by the library's naming
-proc next_size { master } {
-  if { ![regexp {^(.*_)([0-9]+)$} $master -> stem strength] } {
-    return ""
-  }
-  set best ""
-  foreach cell [get_lib_cells */${stem}*] {
-    set name [get_name $cell]
-    if { ![regexp "^${stem}(\[0-9\]+)\$" $name -> size] || $size <= $strength } {
-      continue
-    }
-    if { $best eq "" || $size < $best_size } {
-      set best      $name
-      set best_size $size
-    }
-  }
-  return $best
 }
 
 # Slew and capacitance first, then setup with a margin for the wires to

@@ -2,6 +2,8 @@
 # route_check.tcl - Violations and open pins after a routing step
 # =============================================================================
 
+source [file join [file dirname [info script]] eco_procs.tcl]
+
 # Violations that the router's report lists. A missing report counts as a
 # failure, since the router writes one on every run.
 proc route_violations { report_file } {
@@ -39,16 +41,9 @@ proc open_pins { nets } {
       lappend open "[$net getName] (no wire)"
       continue
     }
-    set boxes  {}
-    set paths  [odb::dbWirePathItr]
-    set path   [odb::dbWirePath]
-    set pshape [odb::dbWirePathShape]
-    $paths begin $wire
-    while { [$paths getNextPath $path] } {
-      while { [$paths getNextShape $pshape] } {
-        set shape [$pshape cget -shape]
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+    set boxes {}
+    foreach shape [wire_shapes $net] {
+      lappend boxes [lrange $shape 1 end]
     }
     foreach iterm $pins {
       set pin [$iterm getBBox]
