@@ -8,14 +8,15 @@ CHECK_SIM ?= poppy
 # Four-state reset check
 # -----------------------------------------------------------------------------
 
-RESET_CHECK_DIR = $(BUILD)/reset_check
+RESET_CHECK_DIR  = $(BUILD)/reset_check
+RESET_CHECK_ARGS =
 
 .PHONY: reset-check
 reset-check:
 	@mkdir -p $(RESET_CHECK_DIR)
 	@printf '%s\n' $(SIM_DEFINES) $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
 	  tests/reset_check/reset_check_tb.sv > $(RESET_CHECK_DIR)/files.f
-	@$(CHECK_SIM) sim -f $(RESET_CHECK_DIR)/files.f --top reset_check_tb --seed 1 \
+	@$(CHECK_SIM) sim -f $(RESET_CHECK_DIR)/files.f --top reset_check_tb --seed 1 $(RESET_CHECK_ARGS) \
 	  > $(RESET_CHECK_DIR)/run.log 2>&1; status=$$?; \
 	grep "RESET CHECK" $(RESET_CHECK_DIR)/run.log; \
 	test $$status -eq 0 && grep -q "^RESET CHECK PASS" $(RESET_CHECK_DIR)/run.log
@@ -93,23 +94,30 @@ scan-flush: place
 # which this target does not run. The parasitics are sign-off's for the
 # corner, and LINK_DROP_SPEF= estimates them from placement instead.
 # link-drop-timing runs every corner, port and frame kind of the lists below,
-# and link-drop-run one of them.
-LINK_DROP_DIR       ?= $(BUILD)/link_drop
-LINK_DROP_CORNERS   ?= ss_100C_1v60 ff_n40C_1v95
-LINK_DROP_PORTS     ?= 0 3
-LINK_DROP_KINDS     ?= express preemptable
-LINK_DROP_CORNER    ?= ss_100C_1v60
-LINK_DROP_PORT      ?= 0
-LINK_DROP_KIND      ?= express
-LINK_DROP_DEF       ?= $(FLOW_BUILD)/eco/frer.def
-LINK_DROP_NETLIST   ?= $(FLOW_BUILD)/eco/frer.v
-LINK_DROP_SPEF      ?= $(BUILD)/signoff/frer/parasitics/$(LINK_DROP_CORNER).spef
-LINK_DROP_MARGIN_PS ?= 2000
-LINK_DROP_THREADS   ?= 4
-LINK_DROP_CELL_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(LINK_DROP_CORNER).lib
-LINK_DROP_SDF_DIR    = $(LINK_DROP_DIR)/$(LINK_DROP_CORNER)
-LINK_DROP_RUN_DIR    = $(LINK_DROP_SDF_DIR)/port$(LINK_DROP_PORT)_$(LINK_DROP_KIND)
-LINK_DROP_RUN_NAME   = $(LINK_DROP_CORNER) port $(LINK_DROP_PORT) $(LINK_DROP_KIND)
+# then every pair of ports (FIRST:SECOND) that drop together, and
+# link-drop-run one of them. LINK_DROP_PORT2 makes a run a pair.
+LINK_DROP_DIR        ?= $(BUILD)/link_drop
+LINK_DROP_CORNERS    ?= ss_100C_1v60 ff_n40C_1v95
+LINK_DROP_PORTS      ?= 0 1 2 3
+LINK_DROP_KINDS      ?= express preemptable
+LINK_DROP_PAIRS      ?= 0:2
+LINK_DROP_PAIR_KINDS ?= $(LINK_DROP_KINDS)
+LINK_DROP_CORNER     ?= ss_100C_1v60
+LINK_DROP_PORT       ?= 0
+LINK_DROP_PORT2      ?=
+LINK_DROP_KIND       ?= express
+LINK_DROP_DEF        ?= $(FLOW_BUILD)/eco/frer.def
+LINK_DROP_NETLIST    ?= $(FLOW_BUILD)/eco/frer.v
+LINK_DROP_SPEF       ?= $(BUILD)/signoff/frer/parasitics/$(LINK_DROP_CORNER).spef
+LINK_DROP_MARGIN_PS  ?= 2000
+LINK_DROP_THREADS    ?= 4
+LINK_DROP_CELL_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(LINK_DROP_CORNER).lib
+LINK_DROP_SDF_DIR     = $(LINK_DROP_DIR)/$(LINK_DROP_CORNER)
+LINK_DROP_SDF_PORTS   = $(sort $(LINK_DROP_PORTS) $(subst :, ,$(LINK_DROP_PAIRS)) $(LINK_DROP_PORT) $(LINK_DROP_PORT2))
+LINK_DROP_RUN_PORTS   = $(if $(LINK_DROP_PORT2),ports $(LINK_DROP_PORT) and $(LINK_DROP_PORT2),port $(LINK_DROP_PORT))
+LINK_DROP_RUN_FOLDER  = $(if $(LINK_DROP_PORT2),ports$(LINK_DROP_PORT)_$(LINK_DROP_PORT2),port$(LINK_DROP_PORT))
+LINK_DROP_RUN_DIR     = $(LINK_DROP_SDF_DIR)/$(LINK_DROP_RUN_FOLDER)_$(LINK_DROP_KIND)
+LINK_DROP_RUN_NAME    = $(LINK_DROP_CORNER) $(LINK_DROP_RUN_PORTS) $(LINK_DROP_KIND)
 
 # The slow corner runs on the late delays and the fast one on the early ones
 LINK_DROP_DELAYS_ss_100C_1v60 = max
@@ -118,19 +126,31 @@ LINK_DROP_DELAYS = $(LINK_DROP_DELAYS_$(LINK_DROP_CORNER))
 
 .PHONY: link-drop-timing link-drop-sdf link-drop-run
 link-drop-timing:
-	@start=$$(date +%s); pass=0; fail=0; \
+	@start=$$(date +%s); pass=0; fail=0; no_sdf=" "; \
+	drop_run() { \
+	  corner=$$1; name=$$2; shift 2; \
+	  case "$$no_sdf" in *" $$corner "*) \
+	    echo "link-drop-run $$corner $$name: FAIL, no SDF"; fail=$$((fail + 1)); return;; esac; \
+	  if $(MAKE) --no-print-directory link-drop-run LINK_DROP_CORNER=$$corner "$$@"; then \
+	    pass=$$((pass + 1)); \
+	  else \
+	    fail=$$((fail + 1)); \
+	  fi; \
+	}; \
 	for corner in $(LINK_DROP_CORNERS); do \
-	  sdf=ok; \
-	  $(MAKE) --no-print-directory link-drop-sdf LINK_DROP_CORNER=$$corner || sdf=failed; \
+	  $(MAKE) --no-print-directory link-drop-sdf LINK_DROP_CORNER=$$corner || no_sdf="$$no_sdf$$corner "; \
 	  for port in $(LINK_DROP_PORTS); do \
 	    for kind in $(LINK_DROP_KINDS); do \
-	      if [ $$sdf = ok ] && $(MAKE) --no-print-directory link-drop-run \
-	           LINK_DROP_CORNER=$$corner LINK_DROP_PORT=$$port LINK_DROP_KIND=$$kind; then \
-	        pass=$$((pass + 1)); \
-	      else \
-	        fail=$$((fail + 1)); \
-	        if [ $$sdf != ok ]; then echo "link-drop-run $$corner port $$port $$kind: FAIL, no SDF"; fi; \
-	      fi; \
+	      drop_run $$corner "port $$port $$kind" LINK_DROP_PORT=$$port LINK_DROP_KIND=$$kind; \
+	    done; \
+	  done; \
+	done; \
+	for corner in $(LINK_DROP_CORNERS); do \
+	  for pair in $(LINK_DROP_PAIRS); do \
+	    first=$${pair%%:*}; second=$${pair##*:}; \
+	    for kind in $(LINK_DROP_PAIR_KINDS); do \
+	      drop_run $$corner "ports $$first and $$second $$kind" \
+	        LINK_DROP_PORT=$$first LINK_DROP_PORT2=$$second LINK_DROP_KIND=$$kind; \
 	    done; \
 	  done; \
 	done; \
@@ -148,7 +168,7 @@ link-drop-sdf:
 	SDF_DEF=$(LINK_DROP_DEF) SDF_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACTS)" \
 	  SDF_LIBS="$(LINK_DROP_CELL_LIB) $(FLOW_SRAM_LIBS)" SDF_SDC=constraints/frer_func.sdc \
 	  SDF_SPEF=$(LINK_DROP_SPEF) SDF_OUT=$(LINK_DROP_SDF_DIR)/frer_full.sdf \
-	  SDF_REPORT=$(LINK_DROP_SDF_DIR)/arrivals.txt SDF_PORTS="$(LINK_DROP_PORTS)" SDF_DELAYS=$(LINK_DROP_DELAYS) \
+	  SDF_REPORT=$(LINK_DROP_SDF_DIR)/arrivals.txt SDF_PORTS="$(LINK_DROP_SDF_PORTS)" SDF_DELAYS=$(LINK_DROP_DELAYS) \
 	  openroad -no_init -no_splash -exit scripts/write_sdf.tcl > $(LINK_DROP_SDF_DIR)/sdf.log 2>&1 \
 	  || { tail -n 20 $(LINK_DROP_SDF_DIR)/sdf.log; exit 1; }; \
 	grep "^write_sdf:" $(LINK_DROP_SDF_DIR)/sdf.log; \
@@ -158,9 +178,9 @@ link-drop-sdf:
 	echo "link-drop-sdf $(LINK_DROP_CORNER): $(LINK_DROP_DELAYS) delays, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# One corner, port and frame kind, on the SDF of link-drop-sdf. Step lines are
-# printed only once an error has been seen, and start-up violations only as a
-# count. The whole log is in the run's folder.
+# One corner, port or pair and frame kind, on the SDF of link-drop-sdf. Step
+# lines are printed only once an error has been seen, and start-up violations
+# only as a count. The whole log is in the run's folder.
 link-drop-run:
 	@mkdir -p $(LINK_DROP_RUN_DIR)
 	@test -f $(LINK_DROP_SDF_DIR)/frer.sdf || { echo "link-drop-run $(LINK_DROP_RUN_NAME): FAIL, no SDF"; exit 1; }
@@ -172,10 +192,11 @@ link-drop-run:
 	  --threads $(LINK_DROP_THREADS) --build-threads $(LINK_DROP_THREADS) \
 	  -sdf $(LINK_DROP_DELAYS):link_drop_tb.dut=$(LINK_DROP_SDF_DIR)/frer.sdf \
 	  -tchk_xgen -tchk_report $(LINK_DROP_RUN_DIR)/violations.tsv \
-	  +port=$(LINK_DROP_PORT) +kind=$(LINK_DROP_KIND) +margin_ps=$(LINK_DROP_MARGIN_PS) \
+	  +port=$(LINK_DROP_PORT)$(if $(LINK_DROP_PORT2), +port2=$(LINK_DROP_PORT2)) +kind=$(LINK_DROP_KIND) \
+	  +margin_ps=$(LINK_DROP_MARGIN_PS) \
 	  > $(LINK_DROP_RUN_DIR)/run.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep "^\[sdf\]\|^\[tchk\]\|^link drops on\|^calibration\|^  \|window\|^step\|^counters\|^error limit\|^link drop:\|^LINK DROP\|^ERROR" \
+	grep "^\[sdf\]\|^\[tchk\]\|^link drops on\|link falls\|^calibration\|^  \|window\|^step\|^counters\|^error limit\|^link drop:\|^LINK DROP\|^ERROR" \
 	  $(LINK_DROP_RUN_DIR)/run.log | grep -v "^ *Time:\|^step .* errors 0$$" | head -n 60 | cut -c1-400; \
 	python3 tools/violation_summary.py $(LINK_DROP_RUN_DIR)/violations.tsv $(LINK_DROP_RUN_DIR)/run.log \
 	  > $(LINK_DROP_RUN_DIR)/violations.txt || status=1; \
@@ -183,7 +204,7 @@ link-drop-run:
 	last=$$(grep -v "^\[\|^poppy: " $(LINK_DROP_RUN_DIR)/run.log | tail -n 1); \
 	test "$$last" = "LINK DROP PASS" || status=1; \
 	verdict=PASS; test $$status -eq 0 || verdict=FAIL; \
-	counts=$$(sed -n "s/^link drop: port [0-9], [a-z]* frames, //p" $(LINK_DROP_RUN_DIR)/run.log); \
+	counts=$$(sed -n "s/^link drop: ports\{0,1\} [0-9]\( and [0-9]\)\{0,1\}, [a-z]* frames, //p" $(LINK_DROP_RUN_DIR)/run.log); \
 	violations=$$(sed -n "s/^timing-check violations: //p" $(LINK_DROP_RUN_DIR)/violations.txt); \
 	echo "link-drop-run $(LINK_DROP_RUN_NAME): $$verdict, $${counts:-no summary}, $${violations:-unknown} violations, $$seconds s"; \
 	test $$status -eq 0
