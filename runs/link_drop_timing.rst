@@ -736,3 +736,416 @@ port 0 at ss_100C_1v60 has four times the steps of the earlier layout. A
 layout of the same RTL with the previous core tree also passed all eight runs
 (185 to 210 steps each, 625 s). The points of section 8.8 stand, apart from
 the exemption, which has now run on a netlist of the three-stage RTL.
+
+10. Every port and a pair of ports, release 1.2 layout
+------------------------------------------------------
+
+The check now drops each of the four ports alone, at both corners and with
+both frame kinds, and then ports 0 and 2 together, 20 runs in all. It ran
+with ``make link-drop-timing`` on the release 1.2 layout (the ECO layout of
+commit 3ce169d, read from that release's build) with the parasitics of the
+release sign-off, using the testbench and make file of this change. The
+SDF report of ``scripts/write_sdf.tcl`` now lists every port that the runs
+drop, the single ports and those of the pairs, and it found the six
+write-pointer flops and both arrivals on all four ports at both corners.
+
+10.1 Two ports at once
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench takes ``+port2=N``. The second port runs on the receive clock
+of the first and gets the same frames, numbered from 32768 in the SA. Its
+write-pointer flops are calibrated with the first port's. The table below
+gives the make variables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Variable
+     - Default
+     - Use
+   * - ``LINK_DROP_PORTS``
+     - ``0 1 2 3``
+     - Ports dropped alone
+   * - ``LINK_DROP_PAIRS``
+     - ``0:2``
+     - Pairs of ports dropped together, run after the single ports
+   * - ``LINK_DROP_PAIR_KINDS``
+     - ``LINK_DROP_KINDS``
+     - Frame kinds of the pair runs
+   * - ``LINK_DROP_PORT2``
+     - empty
+     - Second port of one ``link-drop-run``
+
+The two links fall at the same write edge, and the second falls earlier or
+later than the first by the difference of the two ports' centres (the offset
+at which reset and clock reach the pointer together), cut to whole ps. In
+every step both write pointers therefore race their reset at the same write
+edge, and 499 steps at ss_100C_1v60 and 167 at ff_n40C_1v95 left both
+pointers partly written. The links fall 1.964 ns apart at
+ss_100C_1v60 and 0.688 ns apart at ff_n40C_1v95, a small part of the 12.8 ns
+core period, so most drops should reach both link-down synchronizers in the
+same core cycle. Both lanes then flush, wait for their open lookup requests
+and clear their read pointers together, through the shared lookup port and
+output arbiter. This was judged the harder case. A fall at exactly the same
+instant puts only one pointer into its race in any step, because the two
+centres lie 0.7 to 2.0 ns apart. A second drop some cycles later lets the
+first lane finish its flush alone.
+
+Both frame kinds ran for the pair, and the four pair runs took 1101 s of the
+target's 3185 s.
+Express frames move the drop by 1.025 ns against ``core_clk`` per step.
+Preemptable frames cut a frame whose start fragment is already stored.
+
+Without ``+port2`` the testbench behaves as before. The logs and timing-check
+reports of the eight runs on ports 0 and 3 are identical to those of the
+release run on the same layout.
+
+10.2 Window
+~~~~~~~~~~~
+
+The table below gives, for each corner and port, the offsets at which reset
+and clock reach the write-pointer flops together. The static figures come
+from the SDF session, the simulated ones from the calibration drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 22 26
+
+   * - Corner
+     - Port
+     - Offset, static (ns)
+     - Offset, simulated (ns)
+     - Steps, 25 ps and 1 ps
+   * - ss_100C_1v60
+     - 0
+     - -2.273 to -2.813
+     - -2.271 to -2.812
+     - 184 and 564
+   * - ss_100C_1v60
+     - 1
+     - -2.905 to -2.960
+     - -2.904 to -2.959
+     - 164 and 78
+   * - ss_100C_1v60
+     - 2
+     - -4.267 to -4.746
+     - -4.266 to -4.746
+     - 181 and 502
+   * - ss_100C_1v60
+     - 3
+     - -2.836 to -3.028
+     - -2.837 to -3.029
+     - 170 and 214
+   * - ff_n40C_1v95
+     - 0
+     - -0.687 to -0.874
+     - -0.683 to -0.870
+     - 169 and 210
+   * - ff_n40C_1v95
+     - 1
+     - -0.917 to -0.940
+     - -0.916 to -0.939
+     - 163 and 46
+   * - ff_n40C_1v95
+     - 2
+     - -1.386 to -1.543
+     - -1.385 to -1.545
+     - 168 and 182
+   * - ff_n40C_1v95
+     - 3
+     - -0.904 to -0.971
+     - -0.901 to -0.968
+     - 164 and 89
+
+Port 2's reset path is the longest, and its ``wr_bin[1]`` is reset 470 ps
+after its other pointer flops at ss_100C_1v60. The pair runs step the
+offset of port 0's link, with port 2's window moved by the shift, so they
+have port 0's steps: 184 and 564 at ss_100C_1v60, 169 and 210 at
+ff_n40C_1v95.
+
+10.3 Results
+~~~~~~~~~~~~
+
+All 20 runs passed (``link-drop-timing: 20 passed, 0 failed``). The table
+below gives each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 10 13 8 10 10 18 10
+
+   * - Corner
+     - Ports
+     - Kind
+     - Result
+     - Steps
+     - Frames checked
+     - Violations, start-up and later
+     - Time (s)
+   * - ss_100C_1v60
+     - 0
+     - express
+     - PASS
+     - 748
+     - 750
+     - 40, 14
+     - 202
+   * - ss_100C_1v60
+     - 0
+     - preemptable
+     - PASS
+     - 748
+     - 750
+     - 40, 2
+     - 251
+   * - ss_100C_1v60
+     - 1
+     - express
+     - PASS
+     - 242
+     - 244
+     - 40, 13
+     - 50
+   * - ss_100C_1v60
+     - 1
+     - preemptable
+     - PASS
+     - 242
+     - 244
+     - 40, 13
+     - 81
+   * - ss_100C_1v60
+     - 2
+     - express
+     - PASS
+     - 683
+     - 685
+     - 40, 55
+     - 115
+   * - ss_100C_1v60
+     - 2
+     - preemptable
+     - PASS
+     - 683
+     - 685
+     - 40, 97
+     - 215
+   * - ss_100C_1v60
+     - 3
+     - express
+     - PASS
+     - 384
+     - 386
+     - 40, 30
+     - 77
+   * - ss_100C_1v60
+     - 3
+     - preemptable
+     - PASS
+     - 384
+     - 386
+     - 40, 15
+     - 156
+   * - ff_n40C_1v95
+     - 0
+     - express
+     - PASS
+     - 379
+     - 381
+     - 0, 82
+     - 103
+   * - ff_n40C_1v95
+     - 0
+     - preemptable
+     - PASS
+     - 379
+     - 381
+     - 0, 80
+     - 120
+   * - ff_n40C_1v95
+     - 1
+     - express
+     - PASS
+     - 209
+     - 211
+     - 0, 95
+     - 47
+   * - ff_n40C_1v95
+     - 1
+     - preemptable
+     - PASS
+     - 209
+     - 211
+     - 0, 66
+     - 69
+   * - ff_n40C_1v95
+     - 2
+     - express
+     - PASS
+     - 350
+     - 352
+     - 0, 164
+     - 85
+   * - ff_n40C_1v95
+     - 2
+     - preemptable
+     - PASS
+     - 350
+     - 352
+     - 0, 165
+     - 141
+   * - ff_n40C_1v95
+     - 3
+     - express
+     - PASS
+     - 253
+     - 255
+     - 0, 136
+     - 61
+   * - ff_n40C_1v95
+     - 3
+     - preemptable
+     - PASS
+     - 253
+     - 255
+     - 0, 169
+     - 129
+   * - ss_100C_1v60
+     - 0 and 2
+     - express
+     - PASS
+     - 748
+     - 1500
+     - 40, 70
+     - 226
+   * - ss_100C_1v60
+     - 0 and 2
+     - preemptable
+     - PASS
+     - 748
+     - 1500
+     - 40, 96
+     - 501
+   * - ff_n40C_1v95
+     - 0 and 2
+     - express
+     - PASS
+     - 379
+     - 762
+     - 0, 247
+     - 146
+   * - ff_n40C_1v95
+     - 0 and 2
+     - preemptable
+     - PASS
+     - 379
+     - 762
+     - 0, 238
+     - 228
+
+Every step of every run finished, with no unknown output and no replayed,
+corrupted, reordered or lost frame, and the counters of each dropped port
+matched. The lines of the pair run with preemptable frames at ss_100C_1v60:
+
+.. code-block:: text
+
+   port 2 link falls -1.964 ns from port 0 link
+   step 400 offset  -2.608 ns drop 1348227.428 ns  clock first at 5 and 1 of 6 flops  frames 801 and 33569 delivered  frames 802 and 33570 cut  errors 0
+   counters: RX_FRAMES(0) 750 of 750, RX_ERRORS(0) 0, RX_DROPS(0) 0, OUT_FRAMES 1500 of 1500
+   counters: RX_FRAMES(2) 750 of 750, RX_ERRORS(2) 0, RX_DROPS(2) 0, OUT_FRAMES 1500 of 1500
+   link drop: ports 0 and 2, preemptable frames, 748 of 748 steps, 2998 frames sent, 1500 frames checked at the output, 0 unknown outputs, 0 errors
+   LINK DROP PASS
+
+The later violations include those of the calibration drop. All of them are
+setup checks on receive-domain flops of the dropped ports without a reset
+of their own, as in section 8.5, with two exceptions. In steps 137 and 138
+of both ss_100C_1v60 runs that drop port 0 alone, and of both pair runs at
+that corner, ``scan_lockup_6_2`` fails its setup check. It is a scan
+lock-up latch whose input is stage2 of port 0's receive reset synchronizer
+and whose output only feeds the scan chain. The release run shows the same
+two violations.
+
+The target took 3185 s, or 53 minutes, with the simulator on 4 threads and
+one run at a time, while other jobs shared the machine. The two SDF steps
+took 153 s, the 16 single-port runs 1902 s and the four pair runs 1101 s.
+
+10.4 Bad inputs
+~~~~~~~~~~~~~~~
+
+Two copies of the release netlist were run as the pair of ports 0 and 2 at
+ff_n40C_1v95 with express frames, on the SDF of the passing run. The table
+below gives what was changed and what the check printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Bad input
+     - Result
+   * - Output of port 2's ``u_link_down_sync.stage[2]`` left open and its
+       net tied to 0, so port 2's lane never sees a link loss
+     - ``unknown lookup request: valid 1 port 10`` in step 32, then
+       ``valid x port x0``, ``LINK DROP FAIL: 20 errors in 37 steps``, make
+       exit 2
+   * - Clear of port 2's six write-pointer flops taken from ``chip_rst_n``
+       instead of the receive reset
+     - ``no plausible arrival at port 2 wr_bin[0]`` and the other five,
+       ``port 2 last wrote at the edge of 2456.000 ns, port 0 at 4505.000
+       ns``, ``no step finished within 20000 ns``, ``LINK DROP FAIL: 8
+       errors in 0 steps``, make exit 2
+
+Port 0's calibration was normal in both copies. The second copy fails the
+two checks that the pair adds, the calibration of the second port's pointer
+and the common write edge of the two ports. A run given a netlist path that
+did not exist printed ``FAIL, no summary, unknown violations`` and exit 2.
+The target, run at ff_n40C_1v95 on port 1 and the pair with a SPEF path
+that did not exist, printed ``FAIL, no SDF`` for both runs and ended with
+``link-drop-timing: 0 passed, 2 failed``, exit 2.
+
+10.5 Commands
+~~~~~~~~~~~~~
+
+The target ran from the project folder with its own build folder. ``make -n``
+with the same arguments shows writes only under that folder, and reads of
+the release build and of the SRAM views under ``build/flow/lib``.
+
+.. code-block:: text
+
+   make link-drop-timing BUILD=/var/cache/frer-linkdrop \
+     LINK_DROP_DIR=/var/cache/frer-linkdrop/link_drop \
+     LINK_DROP_DEF=/var/cache/frer-rel2/functional_eco/layout/frer.def \
+     LINK_DROP_NETLIST=/var/cache/frer-rel2/functional_eco/layout/frer.v \
+     LINK_DROP_SPEF='/var/cache/frer-rel2/signoff/frer_eco/parasitics/$(LINK_DROP_CORNER).spef'
+
+Each bad netlist ran with the same arguments, except for the following,
+after the ff_n40C_1v95 SDF was linked into ``bad/ff_n40C_1v95``.
+
+.. code-block:: text
+
+   make link-drop-run ... LINK_DROP_DIR=/var/cache/frer-linkdrop/bad \
+     LINK_DROP_NETLIST=/var/cache/frer-linkdrop/bad/frer_link_down2_low.v \
+     LINK_DROP_CORNER=ff_n40C_1v95 LINK_DROP_PORT=0 LINK_DROP_PORT2=2 LINK_DROP_KIND=express
+
+The second copy is ``bad/frer_pointer2_chip_reset.v``.
+
+10.6 Unchecked
+~~~~~~~~~~~~~~
+
+The points below were not checked or are weak in this run.
+
+* Only the pair of ports 0 and 2 ran. Other pairs, three or four ports at
+  once, and traffic on the ports that keep their links were not run.
+* The two ports of a pair share one receive clock, so receive clocks of
+  different phase or frequency, and a second drop one or more cycles after
+  the first, were not run.
+* Whether both link-down synchronizers set in the same core cycle was
+  estimated from the gap between the two link falls and not traced step by
+  step.
+* The 214 SDF interconnect entries that the simulator left unresolved were
+  not traced on this layout.
+* The points of section 8.8 on the core phase of the drops, the SRAM views,
+  ``scan_out``, the frame lengths and cut positions, and the link return and
+  reset release still apply.
+* With all four ports and the pair, ``make link-drop-timing`` and the
+  sign-off target that calls it take about 35 minutes longer than with
+  ports 0 and 3.

@@ -24,6 +24,8 @@ module link_drop_tb;
   logic [3:0]  link_up      = 4'b1111;
   logic [15:0] rx_data      = 16'h0000;
   logic [1:0]  rx_ctrl      = 2'b00;
+  logic [15:0] second_data  = 16'h0000;
+  logic [1:0]  second_ctrl  = 2'b00;
   logic        reg_req      = 1'b0;
   logic [9:0]  reg_addr     = 10'h000;
 
@@ -44,16 +46,27 @@ module link_drop_tb;
   // Port and frame kind
   // ---------------------------------------------------------------------------
 
-  // Both are set before time advances, so the clock and data selects below
-  // see no edge from the change
+  // All are set before time advances, so the clock and data selects below
+  // see no edge from the change. A second port given by +port2 runs on the
+  // same receive clock as the first, carries the same frames under other
+  // frame numbers and loses its link at the same write edge.
+  localparam int LANES = 2;
+
   int    port        = 0;
+  int    second_port = -1;
+  bit    pair        = 1'b0;
+  int    lanes       = 1;
+  int    lane_port [LANES] = '{0, 0};
   string kind        = "express";
   bit    preemptable = 1'b0;
 
   initial begin
     void'($value$plusargs("port=%d", port));
+    pair = $value$plusargs("port2=%d", second_port);
     void'($value$plusargs("kind=%s", kind));
     preemptable = (kind == "preemptable");
+    lanes       = pair ? 2 : 1;
+    lane_port   = '{port, pair ? second_port : port};
   end
 
   // ---------------------------------------------------------------------------
@@ -75,7 +88,7 @@ module link_drop_tb;
     end
   end
 
-  // The clock of the dropped port stops low at the end of a period and
+  // The clock of the dropped ports stops low at the end of a period and
   // restarts with a rising edge
   bit      rx_running = 1'b1;
   realtime rx_rise;
@@ -97,7 +110,7 @@ module link_drop_tb;
   wire [3:0] rx_clk;
 
   for (genvar index = 0; index < 4; index++) begin : g_rx_clk
-    assign rx_clk[index] = (index == port) ? rx_drop_clk : rx_other_clk;
+    assign rx_clk[index] = (index == port || index == second_port) ? rx_drop_clk : rx_other_clk;
   end
 
   // ---------------------------------------------------------------------------
@@ -109,20 +122,20 @@ module link_drop_tb;
   // being discarded as a duplicate, and the output equals the frame sent.
   frer dut (
     .rx0_clk     (rx_clk[0]),
-    .rx0_data    (port == 0 ? rx_data : 16'h0000),
-    .rx0_ctrl    (port == 0 ? rx_ctrl : 2'b00),
+    .rx0_data    (port == 0 ? rx_data : second_port == 0 ? second_data : 16'h0000),
+    .rx0_ctrl    (port == 0 ? rx_ctrl : second_port == 0 ? second_ctrl : 2'b00),
     .rx0_err     (1'b0),
     .rx1_clk     (rx_clk[1]),
-    .rx1_data    (port == 1 ? rx_data : 16'h0000),
-    .rx1_ctrl    (port == 1 ? rx_ctrl : 2'b00),
+    .rx1_data    (port == 1 ? rx_data : second_port == 1 ? second_data : 16'h0000),
+    .rx1_ctrl    (port == 1 ? rx_ctrl : second_port == 1 ? second_ctrl : 2'b00),
     .rx1_err     (1'b0),
     .rx2_clk     (rx_clk[2]),
-    .rx2_data    (port == 2 ? rx_data : 16'h0000),
-    .rx2_ctrl    (port == 2 ? rx_ctrl : 2'b00),
+    .rx2_data    (port == 2 ? rx_data : second_port == 2 ? second_data : 16'h0000),
+    .rx2_ctrl    (port == 2 ? rx_ctrl : second_port == 2 ? second_ctrl : 2'b00),
     .rx2_err     (1'b0),
     .rx3_clk     (rx_clk[3]),
-    .rx3_data    (port == 3 ? rx_data : 16'h0000),
-    .rx3_ctrl    (port == 3 ? rx_ctrl : 2'b00),
+    .rx3_data    (port == 3 ? rx_data : second_port == 3 ? second_data : 16'h0000),
+    .rx3_ctrl    (port == 3 ? rx_ctrl : second_port == 3 ? second_ctrl : 2'b00),
     .rx3_err     (1'b0),
     .core_clk    (core_clk),
     .lkup_valid  (lkup_valid),
@@ -251,25 +264,33 @@ module link_drop_tb;
     dut.\g_port[3].u_rx_fifo.wr_bin[0]$_DFFE_PP0P_ .Q
   };
 
-  wire [POINTER_FLOPS-1:0] pointer_clock = pointer_clocks[port];
-  wire [POINTER_FLOPS-1:0] pointer_reset = pointer_resets[port];
-  wire [2:0]               write_pointer = pointers[port];
+  // Lane 0 watches the first dropped port and lane 1 the second, or the
+  // first again in a run of one port
+  wire [POINTER_FLOPS-1:0] pointer_clock [LANES];
+  wire [POINTER_FLOPS-1:0] pointer_reset [LANES];
+  wire [2:0]               write_pointer [LANES];
 
-  realtime clock_seen [POINTER_FLOPS];
-  realtime reset_seen [POINTER_FLOPS];
-  realtime write_seen = -1.0;
-  int      writes = 0;
+  realtime clock_seen [LANES][POINTER_FLOPS];
+  realtime reset_seen [LANES][POINTER_FLOPS];
+  realtime write_seen [LANES] = '{-1.0, -1.0};
+  int      writes [LANES]     = '{0, 0};
 
-  for (genvar flop = 0; flop < POINTER_FLOPS; flop++) begin : g_pointer
-    always @(posedge pointer_clock[flop]) clock_seen[flop] = $realtime;
-    always @(negedge pointer_reset[flop]) reset_seen[flop] = $realtime;
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign pointer_clock[lane] = pointer_clocks[lane_port[lane]];
+    assign pointer_reset[lane] = pointer_resets[lane_port[lane]];
+    assign write_pointer[lane] = pointers[lane_port[lane]];
 
-  // One write per edge, however many pointer bits change
-  always @(write_pointer) begin
-    if (link_up[port] && !$isunknown(write_pointer) && rx_rise != write_seen) begin
-      write_seen = rx_rise;
-      writes++;
+    for (genvar flop = 0; flop < POINTER_FLOPS; flop++) begin : g_pointer
+      always @(posedge pointer_clock[lane][flop]) clock_seen[lane][flop] = $realtime;
+      always @(negedge pointer_reset[lane][flop]) reset_seen[lane][flop] = $realtime;
+    end
+
+    // One write per edge, however many pointer bits change
+    always @(write_pointer[lane]) begin
+      if (link_up[lane_port[lane]] && !$isunknown(write_pointer[lane]) && rx_rise != write_seen[lane]) begin
+        write_seen[lane] = rx_rise;
+        writes[lane]++;
+      end
     end
   end
 
@@ -279,11 +300,18 @@ module link_drop_tb;
 
   typedef byte unsigned bytes_t [$];
 
+  // Frames of the second port are numbered from SECOND_IDS on
+  localparam int SECOND_IDS = 'h8000;
+
   bytes_t sent [int];
   bit     whole [int];
   bit     delivered [int];
   int     next_id = 1;
   int     errors  = 0;
+
+  function automatic int lane_of(input int id);
+    return (id >= SECOND_IDS) ? 1 : 0;
+  endfunction
 
   function automatic logic [31:0] crc32(input bytes_t bytes);
     logic [31:0] crc = 32'hFFFF_FFFF;
@@ -328,60 +356,76 @@ module link_drop_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Driver of the dropped port
+  // Driver of the dropped ports
   // ---------------------------------------------------------------------------
 
-  // Bit 18 marks the first body word of the mPacket that the drop cuts
-  logic [18:0] words [$];
+  // Bit 36 marks the first body word of the mPacket that the drop cuts. Bits
+  // 35 to 18 go to the second port and bits 17 to 0 to the first.
+  logic [36:0] words [$];
   int          marks = 0;
 
   always @(posedge rx_drop_clk) begin
-    logic [18:0] word;
+    logic [36:0] word;
     #(DRIVE_DELAY);
-    word = (words.size() != 0) ? words.pop_front() : 19'h0;
-    if (word[18]) marks++;
-    {rx_ctrl, rx_data} = word[17:0];
+    word = (words.size() != 0) ? words.pop_front() : 37'h0;
+    if (word[36]) marks++;
+    {second_ctrl, second_data, rx_ctrl, rx_data} = word[35:0];
   end
 
   task automatic idle_words(input int count);
-    repeat (count) words.push_back(19'h0);
+    repeat (count) words.push_back(37'h0);
   endtask
 
-  // Preamble and SMD bytes, the data and the check word. The mark goes on
-  // the first word after the SMD.
+  // Preamble and SMD bytes, the data and the check word, for both ports.
+  // The mark goes on the first word after the SMD.
   function automatic void queue_mpacket(input bytes_t head, input bytes_t data, input logic [31:0] check,
+                                        input bytes_t second, input logic [31:0] second_check,
                                         input bit mark);
     bytes_t bytes;
-    bytes = {head, data};
-    for (int index = 0; index < 4; index++) bytes.push_back(check[8*index +: 8]);
+    bytes_t second_bytes;
+    bytes        = {head, data};
+    second_bytes = {head, second};
+    for (int index = 0; index < 4; index++) begin
+      bytes.push_back(check[8*index +: 8]);
+      second_bytes.push_back(second_check[8*index +: 8]);
+    end
     for (int index = 0; index < bytes.size(); index += 2) begin
-      words.push_back({mark && index == head.size(), 2'b11, bytes[index+1], bytes[index]});
+      words.push_back({mark && index == head.size(), 2'b11, second_bytes[index+1], second_bytes[index],
+                       2'b11, bytes[index+1], bytes[index]});
     end
     idle_words(IDLE_WORDS);
   endfunction
 
-  // An express frame is one mPacket. A preemptable frame is a start fragment
-  // and a continuation fragment, and the mark of a cut frame goes on the
-  // continuation.
-  function automatic int queue_frame(input bit cut);
-    int     id = next_id++;
-    bytes_t frame;
-    bytes_t head;
-
-    frame = make_frame(id, preemptable ? PREEMPT_BYTES : EXPRESS_BYTES);
-    if (!preemptable) begin
-      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
-      queue_mpacket(head, frame, crc32(frame), cut);
-    end else begin
-      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, start_code(id)};
-      queue_mpacket(head, frame[0:FRAGMENT_BYTES-1], crc32(frame[0:FRAGMENT_BYTES-1]) ^ 32'h0000_FFFF, 1'b0);
-      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, continue_code(id), start_code(0)};
-      queue_mpacket(head, frame[FRAGMENT_BYTES:$], crc32(frame), cut);
-    end
-
+  function automatic void note_frame(input int id, input bytes_t frame, input bit cut);
     sent[id]      = frame;
     whole[id]     = !cut;
     delivered[id] = 1'b0;
+  endfunction
+
+  // An express frame is one mPacket. A preemptable frame is a start fragment
+  // and a continuation fragment, and the mark of a cut frame goes on the
+  // continuation. The second port's copy has the same length and codes.
+  function automatic int queue_frame(input bit cut);
+    int     id = next_id++;
+    bytes_t frame;
+    bytes_t second;
+    bytes_t head;
+
+    frame  = make_frame(id, preemptable ? PREEMPT_BYTES : EXPRESS_BYTES);
+    second = make_frame(id + SECOND_IDS, frame.size());
+    if (!preemptable) begin
+      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+      queue_mpacket(head, frame, crc32(frame), second, crc32(second), cut);
+    end else begin
+      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, start_code(id)};
+      queue_mpacket(head, frame[0:FRAGMENT_BYTES-1], crc32(frame[0:FRAGMENT_BYTES-1]) ^ 32'h0000_FFFF,
+                    second[0:FRAGMENT_BYTES-1], crc32(second[0:FRAGMENT_BYTES-1]) ^ 32'h0000_FFFF, 1'b0);
+      head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, continue_code(id), start_code(0)};
+      queue_mpacket(head, frame[FRAGMENT_BYTES:$], crc32(frame), second[FRAGMENT_BYTES:$], crc32(second), cut);
+    end
+
+    note_frame(id, frame, cut);
+    if (pair) note_frame(id + SECOND_IDS, second, cut);
     return id;
   endfunction
 
@@ -400,7 +444,7 @@ module link_drop_tb;
   byte unsigned received [$];
   bit           in_frame = 1'b0;
   bit           checking = 1'b0;
-  int           last_id  = 0;
+  int           last_id [LANES] = '{0, 0};
   int           frames_checked = 0;
   int           unknown_outputs = 0;
 
@@ -411,12 +455,16 @@ module link_drop_tb;
   realtime step_offset;
   realtime step_drop   = -1.0;
 
+  function automatic string port_names();
+    return pair ? $sformatf("ports %0d and %0d", port, second_port) : $sformatf("port %0d", port);
+  endfunction
+
   function automatic void finish_run();
     if (step_drop >= 0.0) begin
       $display("step %3d offset %+7.3f ns drop %11.3f ns  unfinished", step_number, step_offset, step_drop);
     end
-    $display("link drop: port %0d, %s frames, %0d of %0d steps, %0d frames sent, %0d frames checked at the output, %0d unknown outputs, %0d errors",
-             port, kind, steps_run, offsets.size(), next_id - 1, frames_checked, unknown_outputs, errors);
+    $display("link drop: %s, %s frames, %0d of %0d steps, %0d frames sent, %0d frames checked at the output, %0d unknown outputs, %0d errors",
+             port_names(), kind, steps_run, offsets.size(), sent.num(), frames_checked, unknown_outputs, errors);
     if (errors == 0 && steps_run > 0 && steps_run == offsets.size()) begin
       $display("LINK DROP PASS");
     end else begin
@@ -470,8 +518,8 @@ module link_drop_tb;
     if (delivered[id]) begin
       fail($sformatf("frame %0d delivered twice", id));
     end
-    if (id <= last_id) begin
-      fail($sformatf("frame %0d delivered after frame %0d", id, last_id));
+    if (id <= last_id[lane_of(id)]) begin
+      fail($sformatf("frame %0d delivered after frame %0d", id, last_id[lane_of(id)]));
     end
     if (!whole[id]) begin
       fail($sformatf("frame %0d was cut by its link drop but was delivered", id));
@@ -487,7 +535,7 @@ module link_drop_tb;
       end
     end
     delivered[id] = 1'b1;
-    last_id = (id > last_id) ? id : last_id;
+    last_id[lane_of(id)] = (id > last_id[lane_of(id)]) ? id : last_id[lane_of(id)];
   endfunction
 
   always @(posedge core_clk) begin
@@ -541,14 +589,20 @@ module link_drop_tb;
 
   // A whole frame, then a frame cut by the drop. Body words are written
   // every 4 receive cycles, so once two writes of the marked mPacket are
-  // seen 4 cycles apart the next write edge is known.
+  // seen 4 cycles apart the next write edge is known. The second port's link
+  // falls second_shift after the first's, which the calibration sets so that
+  // both write pointers meet their reset in the same steps.
   realtime drop_time;
   realtime drop_edge;
+  realtime second_shift = 0.0;
+  realtime lane_drop [LANES];
 
   task automatic send_and_drop(input realtime offset, output int whole_id, output int cut_id);
     int      writes_before;
     int      marks_before;
+    int      lane;
     realtime last_write = -1.0;
+    realtime earliest;
 
     whole_id = queue_frame(1'b0);
     wait_sent();
@@ -557,19 +611,32 @@ module link_drop_tb;
     cut_id = queue_frame(1'b1);
     wait (marks != marks_before);
     forever begin
-      writes_before = writes;
-      wait (writes != writes_before);
-      if (last_write >= 0.0 && write_seen - last_write > 4 * RX_PERIOD - 0.001
-                            && write_seen - last_write < 4 * RX_PERIOD + 0.001) break;
-      last_write = write_seen;
+      writes_before = writes[0];
+      wait (writes[0] != writes_before);
+      if (last_write >= 0.0 && write_seen[0] - last_write > 4 * RX_PERIOD - 0.001
+                            && write_seen[0] - last_write < 4 * RX_PERIOD + 0.001) break;
+      last_write = write_seen[0];
     end
-    drop_edge = write_seen + 4 * RX_PERIOD;
-    if (drop_edge + offset <= $realtime) begin
-      fail($sformatf("drop at %.3f ns is already past", drop_edge + offset));
+    drop_edge = write_seen[0] + 4 * RX_PERIOD;
+    lane_drop = '{drop_edge + offset, drop_edge + offset + second_shift};
+    earliest  = (pair && lane_drop[1] < lane_drop[0]) ? lane_drop[1] : lane_drop[0];
+    if (earliest <= $realtime) begin
+      fail($sformatf("drop at %.3f ns is already past", earliest));
     end
-    #(drop_edge + offset - $realtime);
-    link_up[port] = 1'b0;
-    drop_time     = $realtime;
+    #(earliest - $realtime);
+    drop_time = $realtime;
+    if (pair && write_seen[1] != write_seen[0]) begin
+      fail($sformatf("port %0d last wrote at the edge of %.3f ns, port %0d at %.3f ns",
+                     second_port, write_seen[1], port, write_seen[0]));
+    end
+
+    // The links fall in time order. A zero delay is left out, because it
+    // would move the fall behind other events of the same time.
+    for (int index = 0; index < lanes; index++) begin
+      lane = (second_shift < 0.0) ? lanes - 1 - index : index;
+      if (lane_drop[lane] - $realtime > 0.0005) #(lane_drop[lane] - $realtime);
+      link_up[lane_port[lane]] = 1'b0;
+    end
     words.delete();
   endtask
 
@@ -583,6 +650,7 @@ module link_drop_tb;
     rx_running = 1'b1;
     repeat (3) @(posedge rx_drop_clk);
     #(RX_PERIOD / 2) link_up[port] = 1'b1;
+    if (pair) link_up[second_port] = 1'b1;
     idle_words(REJOIN_WORDS);
     wait_sent();
   endtask
@@ -610,30 +678,43 @@ module link_drop_tb;
   localparam realtime FINE_STEP   = 0.001;
   localparam realtime FINE_MARGIN = 0.010;
 
-  realtime clock_delay [POINTER_FLOPS];
-  realtime reset_delay [POINTER_FLOPS];
+  realtime clock_delay [LANES][POINTER_FLOPS];
+  realtime reset_delay [LANES][POINTER_FLOPS];
   realtime centre_low;
   realtime centre_high;
+  realtime lane_low [LANES];
+  realtime lane_high [LANES];
+  bit      fine_indices [int];
   realtime margin = 1.0;
   realtime step   = 0.025;
   int      first_step;
   int      last_step;
   int      fine_steps = 0;
 
+  function automatic string flop_name(input int lane, input int flop);
+    return pair ? $sformatf("port %0d %s", lane_port[lane], FLOP_NAMES[flop]) : FLOP_NAMES[flop];
+  endfunction
+
+  function automatic string clock_names();
+    return pair ? $sformatf("rx%0d_clk and rx%0d_clk", port, second_port) : $sformatf("rx%0d_clk", port);
+  endfunction
+
   initial begin
     int          whole_id;
     int          cut_id;
-    int          whole_count;
-    logic [31:0] rx_frames;
-    logic [31:0] rx_errors;
-    logic [31:0] rx_drops;
+    int          whole_count [LANES];
+    logic [31:0] rx_frames [LANES];
+    logic [31:0] rx_errors [LANES];
+    logic [31:0] rx_drops [LANES];
     logic [31:0] out_frames;
     logic [9:0]  counters;
     int          margin_ps;
     int          step_ps;
     realtime     offset;
     realtime     centre;
-    int          clock_first;
+    int          clock_first [LANES];
+    int          first_index;
+    int          last_index;
 
     if ($value$plusargs("margin_ps=%d", margin_ps)) margin = margin_ps / 1000.0;
     if ($value$plusargs("step_ps=%d", step_ps)) step = step_ps / 1000.0;
@@ -642,7 +723,11 @@ module link_drop_tb;
       fail($sformatf("no such port or frame kind: +port=%0d +kind=%s", port, kind));
       finish_run();
     end
-    $display("link drops on port %0d, %s frames", port, kind);
+    if (pair && (second_port < 0 || second_port > 3 || second_port == port)) begin
+      fail($sformatf("no such second port: +port2=%0d with +port=%0d", second_port, port));
+      finish_run();
+    end
+    $display("link drops on %s, %s frames", port_names(), kind);
 
     // Reset, then rejoin
     #(RESET_END) chip_rst_n = 1'b1;
@@ -653,12 +738,15 @@ module link_drop_tb;
     wait_sent();
 
     // Calibration: the clock arrival from a normal write, the reset arrival
-    // from a drop in the middle of a receive cycle
+    // from a drop in the middle of a receive cycle. The shift is still zero,
+    // so both links fall at drop_time.
     send_and_drop(-RX_PERIOD / 2, whole_id, cut_id);
     #(drop_edge + RX_PERIOD / 2 - $realtime);
-    for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
-      clock_delay[flop] = clock_seen[flop] - drop_edge;
-      reset_delay[flop] = reset_seen[flop] - drop_time;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
+        clock_delay[lane][flop] = clock_seen[lane][flop] - drop_edge;
+        reset_delay[lane][flop] = reset_seen[lane][flop] - drop_time;
+      end
     end
     restart_link();
 
@@ -666,48 +754,87 @@ module link_drop_tb;
     centre_high = -1.0e9;
     $display("calibration from the drop at %.3f ns:", drop_time);
     $display("  %9s %9s %9s  %s", "clock_ns", "reset_ns", "centre_ns", "flop");
-    for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
-      centre = clock_delay[flop] - reset_delay[flop];
-      centre_low  = (centre < centre_low) ? centre : centre_low;
-      centre_high = (centre > centre_high) ? centre : centre_high;
-      $display("  %9.3f %9.3f %9.3f  %s", clock_delay[flop], reset_delay[flop], centre, FLOP_NAMES[flop]);
-      if (clock_delay[flop] <= 0.0 || clock_delay[flop] >= RX_PERIOD || reset_delay[flop] <= 0.0) begin
-        fail($sformatf("no plausible arrival at %s", FLOP_NAMES[flop]));
+    for (int lane = 0; lane < lanes; lane++) begin
+      lane_low[lane]  = 1.0e9;
+      lane_high[lane] = -1.0e9;
+      for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
+        centre = clock_delay[lane][flop] - reset_delay[lane][flop];
+        lane_low[lane]  = (centre < lane_low[lane]) ? centre : lane_low[lane];
+        lane_high[lane] = (centre > lane_high[lane]) ? centre : lane_high[lane];
+        $display("  %9.3f %9.3f %9.3f  %s", clock_delay[lane][flop], reset_delay[lane][flop], centre,
+                 flop_name(lane, flop));
+        if (clock_delay[lane][flop] <= 0.0 || clock_delay[lane][flop] >= RX_PERIOD || reset_delay[lane][flop] <= 0.0) begin
+          fail($sformatf("no plausible arrival at %s", flop_name(lane, flop)));
+        end
       end
+    end
+
+    // The window and the fine steps are offsets of the first port's drop, so
+    // the second port's centres move by the shift
+    if (pair) begin
+      second_shift = $rtoi(((lane_low[1] + lane_high[1]) - (lane_low[0] + lane_high[0])) / 2.0 * 1000.0) / 1000.0;
+      lane_low[1]  -= second_shift;
+      lane_high[1] -= second_shift;
+      $display("port %0d link falls %+.3f ns from port %0d link", second_port, second_shift, port);
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      centre_low  = (lane_low[lane] < centre_low) ? lane_low[lane] : centre_low;
+      centre_high = (lane_high[lane] > centre_high) ? lane_high[lane] : centre_high;
     end
     first_step = $floor((centre_low - margin) / step);
     last_step  = $ceil((centre_high + margin) / step);
     for (int step_index = first_step; step_index <= last_step; step_index++) begin
       offsets.push_back(step_index * step);
     end
-    $display("window %.3f to %.3f ns from the rx%0d_clk edge, %0d steps of %0d ps",
-             offsets[0], offsets[$], port, offsets.size(), $rtoi(step * 1000.0 + 0.5));
+    $display("window %.3f to %.3f ns from the %s edge, %0d steps of %0d ps",
+             offsets[0], offsets[$], clock_names(), offsets.size(), $rtoi(step * 1000.0 + 0.5));
 
-    // The six flops meet their clock within a few ps of each other, so the
-    // coarse steps can jump over the drops that leave the pointer half
-    // written. Steps of 1 ps across that spread follow.
-    for (int step_index = $floor((centre_low - FINE_MARGIN) / FINE_STEP);
-         step_index <= $ceil((centre_high + FINE_MARGIN) / FINE_STEP); step_index++) begin
+    // The six flops of a port meet their clock within a few ps of each
+    // other, so the coarse steps can jump over the drops that leave the
+    // pointer half written. Steps of 1 ps across each port's spread follow,
+    // once where the two spreads overlap.
+    for (int lane = 0; lane < lanes; lane++) begin
+      first_index = $floor((lane_low[lane] - FINE_MARGIN) / FINE_STEP);
+      last_index  = $ceil((lane_high[lane] + FINE_MARGIN) / FINE_STEP);
+      for (int step_index = first_index; step_index <= last_index; step_index++) begin
+        fine_indices[step_index] = 1'b1;
+      end
+      $display("fine window %.3f to %.3f ns, %0d steps of 1 ps%s", first_index * FINE_STEP, last_index * FINE_STEP,
+               last_index - first_index + 1, pair ? $sformatf(" for port %0d", lane_port[lane]) : "");
+    end
+    foreach (fine_indices[step_index]) begin
       offsets.push_back(step_index * FINE_STEP);
       fine_steps++;
     end
-    $display("fine window %.3f to %.3f ns, %0d steps of 1 ps", offsets[$ - fine_steps + 1], offsets[$], fine_steps);
+    if (pair) $display("fine window in all: %0d steps of 1 ps", fine_steps);
 
     foreach (offsets[step_index]) begin
       offset      = offsets[step_index];
       step_number = step_index + 1;
       step_offset = offset;
       send_and_drop(offset, whole_id, cut_id);
-      step_drop = drop_time;
-      clock_first = 0;
+      step_drop   = drop_time;
+      clock_first = '{0, 0};
       #(drop_edge + RX_PERIOD / 2 - $realtime);
-      for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
-        if (clock_seen[flop] >= drop_edge && clock_seen[flop] < reset_seen[flop]) clock_first++;
+      for (int lane = 0; lane < lanes; lane++) begin
+        for (int flop = 0; flop < POINTER_FLOPS; flop++) begin
+          if (clock_seen[lane][flop] >= drop_edge && clock_seen[lane][flop] < reset_seen[lane][flop]) begin
+            clock_first[lane]++;
+          end
+        end
       end
       restart_link();
-      $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d of %0d flops  frame %0d %s  frame %0d cut  errors %0d",
-               step_index + 1, offset, drop_time, clock_first, POINTER_FLOPS, whole_id,
-               delivered[whole_id] ? "delivered" : "MISSING", cut_id, errors);
+      if (!pair) begin
+        $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d of %0d flops  frame %0d %s  frame %0d cut  errors %0d",
+                 step_index + 1, offset, drop_time, clock_first[0], POINTER_FLOPS, whole_id,
+                 delivered[whole_id] ? "delivered" : "MISSING", cut_id, errors);
+      end else begin
+        $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d and %0d of %0d flops  frames %0d and %0d %s  frames %0d and %0d cut  errors %0d",
+                 step_index + 1, offset, drop_time, clock_first[0], clock_first[1], POINTER_FLOPS,
+                 whole_id, whole_id + SECOND_IDS,
+                 (delivered[whole_id] && delivered[whole_id + SECOND_IDS]) ? "delivered" : "MISSING",
+                 cut_id, cut_id + SECOND_IDS, errors);
+      end
       steps_run++;
       step_start = $realtime;
       step_drop  = -1.0;
@@ -717,25 +844,33 @@ module link_drop_tb;
     whole_id = queue_frame(1'b0);
     wait_sent();
     repeat (200) @(posedge core_clk);
-    whole_count = 0;
+    whole_count = '{0, 0};
     foreach (whole[id]) begin
-      if (whole[id]) whole_count++;
+      if (whole[id]) whole_count[lane_of(id)]++;
       if (whole[id] && !delivered[id]) fail($sformatf("whole frame %0d was not delivered", id));
     end
 
     // A replay from the FIFO that the lane drops for its size or count
     // never reaches the output, so the counters are read as well. Frames
     // cut by a drop are not counted.
-    counters = 10'h010 + 10'(4 * port);
-    read_register(counters, rx_frames);
-    read_register(counters + 10'd1, rx_errors);
-    read_register(counters + 10'd2, rx_drops);
+    for (int lane = 0; lane < lanes; lane++) begin
+      counters = 10'h010 + 10'(4 * lane_port[lane]);
+      read_register(counters, rx_frames[lane]);
+      read_register(counters + 10'd1, rx_errors[lane]);
+      read_register(counters + 10'd2, rx_drops[lane]);
+    end
     read_register(10'h026, out_frames);
-    $display("counters: RX_FRAMES(%0d) %0d of %0d, RX_ERRORS(%0d) %0d, RX_DROPS(%0d) %0d, OUT_FRAMES %0d of %0d",
-             port, rx_frames, whole_count, port, rx_errors, port, rx_drops, out_frames, frames_checked);
-    if (rx_frames != whole_count) fail($sformatf("RX_FRAMES(%0d) is %0d, %0d whole frames were sent", port, rx_frames, whole_count));
-    if (rx_errors != 0) fail($sformatf("RX_ERRORS(%0d) is %0d", port, rx_errors));
-    if (rx_drops != 0) fail($sformatf("RX_DROPS(%0d) is %0d", port, rx_drops));
+    for (int lane = 0; lane < lanes; lane++) begin
+      $display("counters: RX_FRAMES(%0d) %0d of %0d, RX_ERRORS(%0d) %0d, RX_DROPS(%0d) %0d, OUT_FRAMES %0d of %0d",
+               lane_port[lane], rx_frames[lane], whole_count[lane], lane_port[lane], rx_errors[lane],
+               lane_port[lane], rx_drops[lane], out_frames, frames_checked);
+      if (rx_frames[lane] != whole_count[lane]) begin
+        fail($sformatf("RX_FRAMES(%0d) is %0d, %0d whole frames were sent", lane_port[lane], rx_frames[lane],
+                       whole_count[lane]));
+      end
+      if (rx_errors[lane] != 0) fail($sformatf("RX_ERRORS(%0d) is %0d", lane_port[lane], rx_errors[lane]));
+      if (rx_drops[lane] != 0) fail($sformatf("RX_DROPS(%0d) is %0d", lane_port[lane], rx_drops[lane]));
+    end
     if (out_frames != frames_checked) fail($sformatf("OUT_FRAMES is %0d, %0d frames seen", out_frames, frames_checked));
 
     finish_run();

@@ -79,9 +79,15 @@ module reset_check_tb;
     .scan_out    (scan_out)
   );
 
+  // On a netlist with its chains in, scan_out carries the last register of
+  // each chain in functional mode, which is test data rather than a control
+  // output. +scan_out_data leaves it out of the check and reports it.
+  bit scan_out_data;
+  initial scan_out_data = $test$plusargs("scan_out_data");
+
   // Control outputs must be known
   task automatic check_controls(input string when);
-    if ($isunknown({out_valid, lkup_valid, reg_ack, scan_out})) begin
+    if ($isunknown({out_valid, lkup_valid, reg_ack}) || (!scan_out_data && $isunknown(scan_out))) begin
       errors++;
       $display("RESET CHECK: unknown control output %s: out_valid=%b lkup_valid=%b reg_ack=%b scan_out=%b",
                when, out_valid, lkup_valid, reg_ack, scan_out);
@@ -107,7 +113,8 @@ module reset_check_tb;
     if (errors != 0) begin
       $error("RESET CHECK FAIL: %0d unknown control outputs", errors);
     end else begin
-      $display("RESET CHECK PASS: out_valid=%b lkup_valid=%b reg_ack=%b scan_out=%b at %0t", out_valid, lkup_valid, reg_ack, scan_out, $time);
+      $display("RESET CHECK PASS: out_valid=%b lkup_valid=%b reg_ack=%b scan_out=%b%s at %0t", out_valid, lkup_valid,
+               reg_ack, scan_out, scan_out_data ? " (test data, not checked)" : "", $time);
     end
     $finish;
   end
