@@ -20,6 +20,9 @@ PNR_EXE     ?= $(shell command -v laypnr)
 PNR_THREADS ?= 8
 PNR_CMD      = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# Trials that the power ECO opens, keeps or takes back
+POWER_TRIAL_HOOK = tools/trial_hook.tcl
+
 # -----------------------------------------------------------------------------
 # Simulation and equivalence
 # -----------------------------------------------------------------------------
