@@ -9,8 +9,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-eco-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
-all: eco
+.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-eco-function ci-power-config ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
+all: eco functional-eco power-eco
 
 # ------------------------------------------------------------------------------
 # Sources, from design.json
@@ -58,21 +58,35 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?= --record
 
 # Sign-off of the release 1.1 layout and of the arbiter ECO on it, side by
-# side, then the project's own checks on the ECO layout. Every step runs, and
-# the target fails if any of them failed. The clock report and the link-drop
-# run read the parasitics that sign-off extracts, so they come after it.
+# side while the power ECO is built, then the power ECO's sign-off beside the
+# project's checks on the arbiter ECO layout, and last the project's checks on
+# the power ECO layout. Every step runs, and the target fails if any of them
+# failed. The clock reports and link-drop runs read the parasitics that
+# sign-off extracts, so they follow it.
+SIGNOFF_POWER_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff: eco functional-eco
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
 	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
 	signoff run signoff/frer_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer_eco \
 	  > $(BUILD)/signoff/frer_eco.log 2>&1 & change=$$!; \
+	$(MAKE) --no-print-directory power-eco || status=1; \
 	wait $$release || status=1; wait $$change || status=1; \
+	signoff run signoff/frer_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_POWER_ARGS) --out $(BUILD)/signoff/frer_power \
+	  > $(BUILD)/signoff/frer_power.log 2>&1 & power=$$!; \
 	for name in frer frer_eco; do echo "== signoff $$name"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/$$name.log | tail -n 40; done; \
 	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
 	$(MAKE) --no-print-directory eco-reset-check || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-link-drop-timing || status=1; \
+	wait $$power || status=1; \
+	echo "== signoff frer_power"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_power.log | tail -n 40; \
+	$(MAKE) --no-print-directory power-hold-cells || status=1; \
+	$(MAKE) --no-print-directory power-scan-flush || status=1; \
+	$(MAKE) --no-print-directory power-reset-check || status=1; \
+	$(MAKE) --no-print-directory power-clock-report || status=1; \
+	$(MAKE) --no-print-directory power-link-drop-timing || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -94,12 +108,12 @@ clock-levels:
 	for log in $(CLOCK_LEVELS_DIR)/*.log; do echo "== $$log"; grep -v "^\[" $$log | grep -v "^Stack\|^ *[0-9]*# "; done; exit $$status
 
 # ------------------------------------------------------------------------------
-# Layout picture of the README, from the functional ECO layout
+# Layout picture of the README, from the power ECO layout
 # ------------------------------------------------------------------------------
 
-readme-picture: functional-eco
+readme-picture: power-eco
 	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_LAYOUT)/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POWER_LAYOUT)/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
 	  PICTURE_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACTS)" \
 	  openroad -no_init -no_splash -exit flow/scripts/final_picture.tcl > $(BUILD)/picture/frer.log 2>&1
 	convert $(BUILD)/picture/frer.png -resize 480x -colors 32 PNG8:runs/frer_layout.png
@@ -109,7 +123,7 @@ readme-picture: functional-eco
 # ------------------------------------------------------------------------------
 
 CI_DIR    = $(BUILD)/ci
-CI_CHECKS = ci-function ci-eco-function ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
+CI_CHECKS = ci-function ci-eco-function ci-power-config ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
@@ -133,6 +147,10 @@ ci-function:
 # The arbiter ECO's description and bench, on the patched copies
 ci-eco-function: eco-source
 	signoff run signoff/frer_eco.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/eco_function
+
+# The power ECO's configuration, with its frozen table and goals, must read
+ci-power-config:
+	signoff validate signoff/frer_power.toml
 
 # The bench with the checks bound into the RTL, which sign-off's own bench
 # runs cannot hold
@@ -168,6 +186,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/functional_eco.mk
+include flow/power_eco.mk
 include flow/handoff.mk
 include model/model.mk
 

@@ -157,8 +157,10 @@ eco-clock-report:
 	  grep -v "^\[" $(ECO_BUILD)/clocks/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# Release 1.2 was signed off on ports 0 and 3 one at a time, and keeps that
+# run
 eco-link-drop-timing:
-	$(MAKE) --no-print-directory link-drop-timing LINK_DROP_DEF=$(ECO_LAYOUT)/frer.def \
+	$(MAKE) --no-print-directory link-drop-timing LINK_DROP_PORTS="0 3" LINK_DROP_PAIRS= LINK_DROP_DEF=$(ECO_LAYOUT)/frer.def \
 	  LINK_DROP_NETLIST=$(ECO_LAYOUT)/frer.v LINK_DROP_DIR=$(ECO_BUILD)/link_drop \
 	  LINK_DROP_SPEF='$(ECO_PARASITICS)/$$(LINK_DROP_CORNER).spef'
 

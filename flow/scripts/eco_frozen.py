@@ -17,6 +17,25 @@ HEADER = """\
 # copy.
 """
 
+REASON = ("The ECO takes out the gates of the changed cones that no longer drive anything, "
+          "with their hold cells and antenna diodes, and hangs each new register on a leaf of the "
+          "core tree. Every other cell keeps its place, and the tree its cells.")
+
+# Power ECO on release 1.2, which also resizes cells in place
+POWER_HEADER = """\
+# ==============================================================================
+# frer_power_frozen.toml - Cells the power ECO takes out or resizes
+# ==============================================================================
+
+# Written by flow/scripts/eco_frozen.py --power from the release 1.2 DEF and
+# the power ECO's DEF (make power-frozen); sign-off's rebuilt check holds it
+# equal to a fresh copy.
+"""
+
+POWER_REASON = ("The ECO takes out hold cells that no hold check needs and gives combinational cells "
+                "and buffers with spare setup slack a smaller size in place. Every other cell keeps its "
+                "place and master, and the trees their cells.")
+
 # Fill, taps and decaps are placed anew around the ECO's cells
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_\d+$")
 FLOP     = re.compile(r"__(s?e?df|dl)[a-z]*_\d+$")
@@ -44,12 +63,14 @@ def main():
     parser.add_argument("--start", required=True, help="routed DEF of the release layout")
     parser.add_argument("--final", required=True, help="DEF of the ECO")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--power", action="store_true", help="list resized cells, with the power ECO's header")
     args = parser.parse_args()
 
     start = components(args.start)
     final = components(args.final)
     removed = []
     moved = []
+    resized = []
     sinks = []
     for name, (master, place) in sorted(start.items()):
         if PHYSICAL.search(master):
@@ -58,25 +79,29 @@ def main():
             removed.append(name)
         elif final[name][1] != place:
             moved.append(name)
+        elif args.power and final[name][0] != master:
+            resized.append(name)
     for name, (master, place) in sorted(final.items()):
         if name not in start and FLOP.search(master):
             sinks.append(name)
 
+    groups = [("taken out", removed), ("moved", moved), ("tree sinks added or taken out", sinks)]
+    if args.power:
+        groups.insert(2, ("resized", resized))
     with open(args.output, "w") as out:
-        out.write(HEADER)
+        out.write(POWER_HEADER if args.power else HEADER)
         out.write("\n[frozen]\n")
         out.write(f'start  = "{args.start}"\n')
         out.write('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-        out.write('reason = "The ECO takes out the gates of the changed cones that no longer drive anything, '
-                  'with their hold cells and antenna diodes, and hangs each new register on a leaf of the '
-                  'core tree. Every other cell keeps its place, and the tree its cells."\n')
+        out.write(f'reason = "{POWER_REASON if args.power else REASON}"\n')
         out.write("except = [\n")
-        for title, names in (("taken out", removed), ("moved", moved), ("tree sinks added or taken out", sinks)):
+        for title, names in groups:
             out.write(f"  # {len(names)} cells {title}\n")
             for name in names:
                 out.write(f'  "{name}",\n')
         out.write("]\n")
-    print(f"eco_frozen: {len(removed)} cells taken out, {len(moved)} moved, {len(sinks)} tree sinks changed")
+    print(f"eco_frozen: {len(removed)} cells taken out, {len(moved)} moved, {len(resized)} resized, "
+          f"{len(sinks)} tree sinks changed")
 
 
 if __name__ == "__main__":
