@@ -1,5 +1,5 @@
 # =============================================================================
-# trial_hook.tcl - Trials of the power ECO in the place-and-route tool
+# trial_hook.tcl - Power ECO steps that the place-and-route tool provides
 # =============================================================================
 
 # A trial keeps or takes back every edit since it opened, with the wiring and
@@ -14,4 +14,10 @@ proc eco_trial_keep { } {
 
 proc eco_trial_undo { } {
   end_trial -undo
+}
+
+# The detailed router cures antennas with metal alone, and places no
+# repeater
+proc eco_route_options { } {
+  return {-bridge_antennas}
 }
