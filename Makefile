@@ -57,25 +57,24 @@ sim: $(BUILD)/sim/frer_sim
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?= --record
 
-# Sign-off of the release 1.1 layout and of the arbiter ECO on it, side by
-# side while the power ECO is built, then the power ECO's sign-off beside the
-# project's checks on the arbiter ECO layout, and last the project's checks on
-# the power ECO layout. Every step runs, and the target fails if any of them
-# failed. The clock reports and link-drop runs read the parasitics that
-# sign-off extracts, so they follow it.
+# Three sign-off runs, two at a time: the arbiter ECO's while the power ECO
+# is built, then the power ECO's beside release 1.1's. The project's checks
+# on each ECO layout follow its own sign-off, whose parasitics the clock
+# reports and link-drop runs read. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_POWER_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff: eco functional-eco
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
-	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
 	signoff run signoff/frer_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer_eco \
 	  > $(BUILD)/signoff/frer_eco.log 2>&1 & change=$$!; \
 	$(MAKE) --no-print-directory power-eco || status=1; \
-	wait $$release || status=1; wait $$change || status=1; \
 	signoff run signoff/frer_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_POWER_ARGS) --out $(BUILD)/signoff/frer_power \
 	  > $(BUILD)/signoff/frer_power.log 2>&1 & power=$$!; \
-	for name in frer frer_eco; do echo "== signoff $$name"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/$$name.log | tail -n 40; done; \
+	wait $$change || status=1; \
+	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
+	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
+	echo "== signoff frer_eco"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_eco.log | tail -n 40; \
 	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
 	$(MAKE) --no-print-directory eco-reset-check || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
@@ -87,6 +86,8 @@ signoff: eco functional-eco
 	$(MAKE) --no-print-directory power-reset-check || status=1; \
 	$(MAKE) --no-print-directory power-clock-report || status=1; \
 	$(MAKE) --no-print-directory power-link-drop-timing || status=1; \
+	wait $$release || status=1; \
+	echo "== signoff frer"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer.log | tail -n 40; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -40,6 +40,11 @@ POWER_SETUP_MARGIN     = 0.2
 POWER_SLEW_LIMIT   = 0.5
 POWER_FINAL_MARGIN = 5
 
+# Nets into the SRAMs, and nets whose slew is already over 70 % of the limit,
+# keep their drivers and hold cells, since a longer route after the ECO can
+# take them over the limit
+POWER_CROWDED_SLEW = 0.35
+
 # -----------------------------------------------------------------------------
 # ECO on the routed release 1.2 database
 # -----------------------------------------------------------------------------
@@ -50,7 +55,7 @@ flow-run-power_layout:
 	  POWER_INPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb \
 	  POWER_FUNC_SDC=constraints/frer_func.sdc POWER_SHIFT_SDC=constraints/frer_shift.sdc \
 	  POWER_REPORTS=$(POWER_LAYOUT) POWER_HOLD_MARGIN_SLOW=$(POWER_HOLD_MARGIN_SLOW) POWER_HOLD_MARGIN_FAST=$(POWER_HOLD_MARGIN_FAST) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) POWER_ROUTE_GUARD=$(POWER_ROUTE_GUARD) \
-	  POWER_SLEW_LIMIT=$(POWER_SLEW_LIMIT) POWER_FINAL_MARGIN=$(POWER_FINAL_MARGIN) \
+	  POWER_SLEW_LIMIT=$(POWER_SLEW_LIMIT) POWER_FINAL_MARGIN=$(POWER_FINAL_MARGIN) POWER_CROWDED_SLEW=$(POWER_CROWDED_SLEW) \
 	  POWER_CUT_OHMS="$(EXTRACT_CUT_OHMS)" POWER_SLOW_RULES=$(HANDOFF_RULES).max.calibre POWER_FAST_RULES=$(HANDOFF_RULES).min.calibre \
 	  POWER_OUTPUT_ODB=$(FLOW_RESULTS)/9_power_eco.odb POWER_DEF=$(FLOW_RESULTS)/9_power_eco.def \
 	  POWER_NETLIST=$(POWER_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(FLOW_PLATFORM) \

@@ -33,8 +33,8 @@ POWER_HEADER = """\
 """
 
 POWER_REASON = ("The ECO takes out hold cells that no hold check needs and gives combinational cells "
-                "and buffers with spare setup slack a smaller size in place. Every other cell keeps its "
-                "place and master, and the trees their cells.")
+                "and buffers with spare setup slack a smaller size in place, which keeps their places. "
+                "Every other cell keeps its place and master, and the trees their cells.")
 
 # Fill, taps and decaps are placed anew around the ECO's cells
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_\d+$")
@@ -86,14 +86,16 @@ def main():
             sinks.append(name)
 
     groups = [("taken out", removed), ("moved", moved), ("tree sinks added or taken out", sinks)]
-    if args.power:
-        groups.insert(2, ("resized", resized))
     with open(args.output, "w") as out:
         out.write(POWER_HEADER if args.power else HEADER)
         out.write("\n[frozen]\n")
         out.write(f'start  = "{args.start}"\n')
         out.write('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write(f'reason = "{POWER_REASON if args.power else REASON}"\n')
+        if args.power:
+            # A resized cell keeps its place, so the placement check holds it
+            # and it is no exception
+            out.write(f"# {len(resized)} cells resized in place, not listed\n")
         out.write("except = [\n")
         for title, names in groups:
             out.write(f"  # {len(names)} cells {title}\n")

@@ -144,8 +144,16 @@ proc bypassed { through } {
 # -----------------------------------------------------------------------------
 
 # Registers, clock gates, lockup latches, macros and every cell on a clock
-# net keep their masters, so that the trees' loads and arrivals stay. Port
-# cells keep theirs, so that port budgets stay.
+# net keep their masters, so that the trees' loads and arrivals stay. Cells
+# on a port's net keep theirs, so that port budgets stay and no port meets
+# logic without a buffer; a hold cell can stand as a port's only buffer.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && ![$net isSpecial] } {
+    dict set port_nets [$net getName] 1
+  }
+}
 set fixed_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -156,7 +164,10 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" || [dict exists $port_nets [$net getName]] } {
       dict set fixed_cells [$inst getName] 1
       break
     }
@@ -205,6 +216,51 @@ dict for {scene figures} $start {
 }
 set start_slew     [sta::max_slew_check_slack]
 set start_capacity [sta::max_capacitance_check_slack]
+
+# Nets into the SRAMs run long, and nets already near the slew limit have
+# no room, so the cells that drive them keep their masters, and a hold cell
+# on such a net stays
+set crowded [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set macro 1
+      break
+    }
+  }
+  set slew 0.0
+  if { !$macro } {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]] {
+      set value [get_property $pin slew_max]
+      if { $value ne "" && $value ne "INF" && $value > $slew } {
+        set slew $value
+      }
+    }
+  }
+  if { $macro || $slew > $::env(POWER_CROWDED_SLEW) } {
+    dict set crowded [$net getName] 1
+  }
+}
+set near 0
+foreach inst [$block getInsts] {
+  if { [dict exists $fixed_cells [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [dict exists $crowded [$net getName]] } {
+      dict set fixed_cells [$inst getName] 1
+      dict unset hold_names [$inst getName]
+      incr near
+      break
+    }
+  }
+}
+puts "eco: [dict size $crowded] nets reach an SRAM or a slew over $::env(POWER_CROWDED_SLEW) ns, $near cells on them keep their masters"
 
 set table [open $::env(POWER_REPORTS)/hold_start.tsv w]
 puts $table "cell\tmaster\tscene\tslack_ns\tdelay_ns\tendpoint\tother_hold_cells"
@@ -414,12 +470,22 @@ proc remove_hold { name } {
   remove_buffers [get_cells $name]
 }
 
+# A load that is itself a removed hold cell of a chain comes back first
 proc restore_hold { name } {
-  global block original hold_nets
+  global block original hold_nets removed rejected report hold_names
+  if { ![dict exists $removed $name] } {
+    return
+  }
+  dict unset removed $name
+  dict set rejected $name [list routed 0.0]
   lassign [dict get $original $name] master location orient
   lassign [dict get $hold_nets $name] input output loads
   set pins {}
   foreach load $loads {
+    set cell [string range $load 0 [expr {[string last "/" $load] - 1}]]
+    if { [dict exists $removed $cell] } {
+      restore_hold $cell
+    }
     lappend pins [get_pins $load]
   }
   set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
@@ -432,13 +498,17 @@ proc restore_hold { name } {
   if { [$block findNet $output] eq "NULL" } {
     $db_net rename $output
   }
-  $db_inst setLocation {*}$location
   $db_inst setOrient $orient
+  $db_inst setLocation {*}$location
   $db_inst setPlacementStatus PLACED
+  if { "[$db_inst getLocation] [$db_inst getOrient]" ne "$location $orient" } {
+    error "eco: $name came back at [$db_inst getLocation] [$db_inst getOrient], not at $location $orient"
+  }
   foreach pin {A X} {
     touch [[$db_inst findITerm $pin] getNet]
   }
-  return [get_name $inst]
+  puts "eco: hold cell $name put back"
+  puts $report "restore $name [dict get $hold_names $name]"
 }
 
 # A cell goes if its estimate, the worst path's slack less its own delay in
@@ -674,17 +744,32 @@ proc resize_cell { item } {
   replace_cell [get_cells $name] $master
 }
 
-# Each resized cell's output must end under the final slew margin
+# Worst slew over every pin of the nets that a cell drives, where the far
+# loads, such as an SRAM's data pins, see the slowest edge
+proc driven_slew { name } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+      set slew [get_property $load slew_max]
+      if { $slew ne "" && $slew ne "INF" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Each resized cell's nets must end under the final slew margin
 proc slews_hold { items } {
   global slew_limit
   set failing {}
   foreach item $items {
-    lassign $item name master
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-      if { [get_property $pin slew_max] > $slew_limit } {
-        lappend failing $item
-        break
-      }
+    if { [driven_slew [lindex $item 0]] > $slew_limit } {
+      lappend failing $item
     }
   }
   return $failing
@@ -776,7 +861,9 @@ proc route_touched { label } {
     close $channel
   }
   puts "eco: global route $label, $edges gcell edges over the adjusted capacity by $tracks tracks"
-  detailed_route -output_drc $::env(POWER_REPORTS)/route_drc.rpt -verbose 1
+  # Antennas are cured with metal only, since a repeater that the router
+  # places in a freed site would stand where a cell may have to come back
+  detailed_route -output_drc $::env(POWER_REPORTS)/route_drc.rpt -verbose 1 {*}[eco_route_options]
   puts "eco: detailed route $label, [route_violations $::env(POWER_REPORTS)/route_drc.rpt] violations"
 }
 
@@ -836,26 +923,87 @@ proc merged_nets { } {
   return $merged
 }
 
+# Nets that feed a net's driver, up to a depth, since a slower edge there
+# also slows the net
+proc feeding_nets { net depth } {
+  set found {}
+  set front [list $net]
+  for { set level 0 } { $level < $depth } { incr level } {
+    set next {}
+    foreach current $front {
+      foreach driver [get_pins -quiet -of_objects $current -filter "direction==output"] {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+          set feed [get_nets -quiet -of_objects $input]
+          if { $feed ne "" } {
+            lappend found [plain [get_full_name $feed]]
+            lappend next $feed
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# On the routed layout every net must end under the final slew margin,
+# which no net of release 1.2 reached, so any net over it is the ECO's
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $slew_limit [current_design]
+}
+set_mode func
+
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   lassign [missing_names] misses names
-  set put_back [dict create]
-  foreach name [concat [dict keys $resized] [dict keys $swapped]] {
-    if { [cell_on [list $name] $names] } {
-      dict set put_back $name cell
-    }
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-      if { [get_property $pin slew_max] > $slew_limit } {
-        dict set put_back $name cell
+  set over [dict create]
+  foreach mode {func shift} {
+    set_mode $mode
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [string match "*(VIOLATED)" $line] } {
+        if { [dict size $over] < 20 } {
+          puts "eco: $mode over [join $line " "]"
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if { $pin ne "" } {
+          set net [get_nets -quiet -of_objects $pin]
+          dict set over [plain [file dirname [get_full_name $pin]]] 1
+          if { $net ne "" } {
+            dict set over [plain [get_full_name $net]] 1
+            foreach feed [feeding_nets $net 4] {
+              dict set over $feed 1
+            }
+          }
+        }
       }
     }
   }
+  set_mode func
+  set put_back [dict create]
+  foreach name [concat [dict keys $resized] [dict keys $swapped]] {
+    if { [cell_on [list $name] $names] || [cell_on [list $name] $over] || [driven_slew $name] > $slew_limit } {
+      dict set put_back $name cell
+    }
+  }
   dict for {net cells} [merged_nets] {
-    if { [dict exists $names [plain $net]] } {
+    set driver ""
+    set db_net [$block findNet $net]
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if { [dict exists $names [plain $net]] || [dict exists $over [plain $net]] ||
+         ($driver ne "" && [driven_slew $driver] > $slew_limit) } {
       foreach name $cells {
         dict set put_back $name hold
       }
     }
   }
+  puts "eco: routed pass $pass, [dict size $over] names over a slew or capacitance limit"
   puts "eco: routed pass $pass, $misses paths under a floor, [dict size $put_back] changes to take back"
   if { [dict size $put_back] == 0 } {
     break
@@ -864,10 +1012,6 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   dict for {name kind} $put_back {
     if { $kind eq "hold" } {
       restore_hold $name
-      dict unset removed $name
-      dict set rejected $name [list routed 0.0]
-      puts "eco: hold cell $name put back"
-      puts $report "restore $name [dict get $hold_names $name]"
       continue
     }
     set old [lindex [dict get $original $name] 0]
@@ -880,6 +1024,17 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       touch [$iterm getNet]
     }
   }
+
+  # A cell that grows back, or comes back, may now stand over li1 that the
+  # first route laid beside its smaller self
+  set restored {}
+  foreach name [dict keys $put_back] {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      lappend restored $inst
+    }
+  }
+  puts "eco: [clear_under $restored] nets with li1 under [llength $restored] restored cells lose their wires"
   route_touched putback$pass
   extract_scenes
 }
@@ -893,6 +1048,13 @@ dict for {scene figures} $finish {
   if { $setup < $setup_floor - 1e-4 || $hold < $hold_floor - 1e-4 } {
     incr failing
   }
+}
+set slew_slack     [sta::max_slew_check_slack]
+set capacity_slack [sta::max_capacitance_check_slack]
+puts [format "eco: final slew check slack %.3f under the final margin, capacitance check slack %.4f (start %.3f %.4f)" \
+        $slew_slack $capacity_slack $start_slew $start_capacity]
+if { $slew_slack < 0.0 || $capacity_slack < min(0.0, $start_capacity) } {
+  incr failing
 }
 
 if { [check_antennas] > 0 } {
@@ -956,7 +1118,7 @@ global_connect
 close $report
 
 if { $failing > 0 } {
-  error "eco: a scene's worst slack is under its floor"
+  error "eco: a scene's worst slack is under its floor, or a slew or capacitance check got worse"
 }
 if { $violations > 0 || [llength $open] > 0 } {
   error "eco: routing is not clean"
