@@ -10,6 +10,7 @@
 
 import argparse
 import csv
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -47,11 +48,35 @@ def main():
             why = f"put back after routing ({row['reason']})"
         reasons[group][why] += 1
 
+    # Cells that the ECO held by rule are in neither list: those on a port's
+    # net, and those on a net into an SRAM or already near the slew limit
+    port_cells = set()
+    sram_cells = set()
+    start = text.index("\nNETS ")
+    for entry in text[start:text.index("\nEND NETS", start)].split(";"):
+        head = entry.split("+ ROUTED")[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        cells = {inst.replace("\\", "") for inst, pin in pins}
+        if "PIN" in cells:
+            port_cells |= cells
+        if any(".u_macro" in cell for cell in cells):
+            sram_cells |= cells
+
     totals = Counter(row["group_ff"] for row in census.values())
     removed = Counter()
     for cell, row in census.items():
-        if cell not in kept_names and f"- {cell} " not in text:
+        if cell in kept_names:
+            continue
+        if f"- {cell} " not in text:
             removed[row["group_ff"]] += 1
+        elif cell.startswith(("input", "output")):
+            continue
+        elif cell in port_cells:
+            reasons[row["group_ff"]]["held, on a port's net"] += 1
+        elif cell in sram_cells:
+            reasons[row["group_ff"]]["held, on a net into an SRAM"] += 1
+        else:
+            reasons[row["group_ff"]]["held, near the slew limit at the start"] += 1
 
     # Port buffers that hold repair made delay cells are in the census, but
     # the ECO leaves port cells as they are
@@ -60,8 +85,9 @@ def main():
         count = sum(reasons[group].values())
         why = ", ".join(f"{reason} {number}" for reason, number in reasons[group].most_common())
         print(f"{group:52s} {total:6d} {removed[group]:8d} {count:6d} {total - removed[group] - count:6d}  {why}")
-    left = sum(totals.values()) - sum(removed.values()) - len(kept_names)
-    print(f"{'total':52s} {sum(totals.values()):6d} {sum(removed.values()):8d} {len(kept_names):6d} {left:6d}")
+    held = sum(sum(counts.values()) for counts in reasons.values())
+    left = sum(totals.values()) - sum(removed.values()) - held
+    print(f"{'total':52s} {sum(totals.values()):6d} {sum(removed.values()):8d} {held:6d} {left:6d}")
 
 
 if __name__ == "__main__":
