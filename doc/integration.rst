@@ -16,6 +16,14 @@ scan chains), and otherwise from the layout of release 1.1 (commit 34ab87d),
 measured by ``make handoff-figures``,
 ``make clock-report`` and the sign-off run recorded in ``runs/signoff.csv``.
 
+Release 1.3 (power ECO layout of commit c855fd9) is not signed off, since
+its cell area misses the ECO's goal, so these notes describe release 1.2.
+Its ports, pins, outline, trees and scan chains are those of release 1.2.
+Its clock latencies lie within 0.02 ns of the table in section 2 (core_clk
+2.737 to 3.472 ns at ss_100C_1v60), its models agree with the block within
+11.1 ps, and it takes 161.02 mW at the workload (``make power-handoff`` on
+the release run's layout, ``runs/signoff_release13.rst``).
+
 1 Views
 =======
 
@@ -315,3 +323,7 @@ The pins lie on the die edges below.
   must last at least one core period (12.8 ns).
 - ``core_clk`` and ``mgmt_clk`` must run whenever ``chip_rst_n`` is released.
 - Hold ``scan_mode`` and ``scan_en`` low in functional operation.
+- Ignore ``scan_out`` in functional operation. Seven of the eight chains end
+  on registers without a reset, so those outputs are unknown after reset
+  until the registers are first written (four-state reset check on the
+  routed netlist of release 1.3).

@@ -43,3 +43,9 @@ signoff_release12,3ce169d from a fresh clone,signoff,0.410,0.0,0.126,,0,869491,m
 eco_handoff12,7da6738 clone (ECO DEF 06d758f4),handoff,,,,,,,make eco-handoff; 14 of 14 views; models within 11.4 ps at ss_100C_1v60; 1309 s
 signoff_release12_bars,3ce169d from a fresh clone,signoff --release,0.410,0.0,0.126,,0,869491,release bars on the release 1.2 ECO layout; SIGNOFF PASS 32 passed 2 not applicable; record 462 of 462 items unchanged; 67 min
 ci17,3ce169d from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside sign-off runs; 9 passed 0 failed; 14 min
+power_census,layout of 3ce169d,census,0.410,0.0,0.126,,,869491,make power-census on the release 1.2 ECO layout with its sign-off outputs; power groups add to 161.537 mW; 726 of 1503 hold and delay cells removable together with 0.10 ns left; 5284 gates downsizable alone to the smallest size
+power_eco_run1,working tree after ab1667f,power eco,,,,,,,one set of RC rules and a 0.05 ns hold margin; 837 hold cells out; shorter-delay step in bisection stopped after 5 min
+power_eco_run3,working tree after ab1667f,power eco,0.182,,0.047,,0,,8954 gates resized; after routing func ss setup and shift ff hold under their floors; stage failed
+power_eco_run5,bfe4737,power eco,0.218,,0.089,,0,,rules per corner; margins 0.16 ss and 0.07 ff; 784 hold cells out; 187 shorter delay cells; 8916 gates resized; 18397 nets routed; 0 router violations
+power_eco_run6_signoff,bfe4737,signoff --only timing layout logic decks project,0.369,0.0,0.039,,0,843610,slack equiv routing antenna lvs drc and power passed (160.99 mW); electrical failed on 16 SRAM data pins over 0.5 ns and scan_out[7] without a buffer; frozen failed on resized names in except
+power_eco_run15,c855fd9,power eco,0.214,,0.090,,0,,slew at every pin of changed nets and the 5 % final margin on every net; port SRAM and near-limit nets held; 740 hold cells out; 182 shorter delay cells; 8214 gates resized; 17645 nets routed; 0 router violations
