@@ -6,8 +6,10 @@
 Clatskanie-FRER release notes
 ================================
 
-Release 1.2 (sections 9 to 12) replaces release 1.1 (sections 5 to 8), which
-replaced release 1.0 (sections 1 to 4).
+Release 1.3 (sections 13 to 16) follows release 1.2 (sections 9 to 12), which
+replaced release 1.1 (sections 5 to 8), which replaced release 1.0 (sections
+1 to 4). Release 1.3 is not signed off (section 16), so release 1.2 stays the
+signed-off release.
 
 1 Release 1.0
 =============
@@ -382,3 +384,120 @@ words leave out the round-robin turn that the 160-word run showed; the
 arbiter region's global-route congestion fell by only a sixth with the new
 placement; mutants 9 and 16 survive as in 1.1; the link-drop check drops
 ports 0 and 3 one at a time.
+
+13 Release 1.3
+==============
+
+Release 1.3 of the ``frer`` block takes back power and area that sign-off
+does not need, as a post-route ECO on the routed database of release 1.2.
+The RTL, constraints, testbench, design description and patches of release
+1.2 are unchanged, so the ECO's netlist is the patched RTL's. ``make
+power-eco`` builds the layout into ``build/power_eco/layout`` from the
+release 1.2 ECO database, which ``make`` rebuilds byte for byte (DEF
+06d758f4), and ``signoff/frer_power.toml`` is its sign-off configuration.
+The release commit is c855fd9, whose layout ``make signoff`` built and
+judged from a fresh clone (section 15).
+
+14 Changes in 1.3
+=================
+
+- A census of the release 1.2 layout (``make power-census``;
+  ``runs/power_census.rst``, ``runs/power_hold_census.rst``) gave power by
+  group and unit, every hold cell with its worst hold path at both corners
+  in both modes, and the setup slack and sizes of every gate. Of the
+  161.54 mW, 152.35 mW is in SRAMs, registers and clock trees, which the ECO
+  keeps.
+- The hold padding was traced (``runs/power_padding.rst``). Most of it is
+  needed by sign-off: its shift mode times the receive FIFO words into the
+  lane words' D pins, which the scan flops' hold check does not drop under
+  ``scan_en``, and the receive and scan inputs have a minimum delay of 0
+  from the clock pin. The flow's 0.15 ns hold margin, its repair on
+  placement estimates and the free scan enable of its SDC added about 355
+  of the tree stage's 1,188 cells, which sign-off does not need.
+- The ECO (``flow/scripts/power_eco.tcl``) took out 740 hold cells,
+  gave 182 kept ones a shorter delay cell and resized 8,214
+  gates in place, with every change in a trial and kept only where no
+  scene's worst slack falls under its floor. The margins come from the
+  stage's measured excess over sign-off (``runs/power_eco.rst``).
+- The procedures that the functional ECO, the route check and the power
+  ECO share (drive sizes, a net's wire shapes, li1 clearing) are in
+  ``flow/scripts/eco_procs.tcl``; release 1.2 rebuilds byte for byte with
+  it. The release 1.1 ECO script keeps its own copy of the next-size
+  procedure, as released.
+- The link-drop check runs every port and a pair of ports (0 and 2)
+  dropping at once, at both corners and for both frame kinds, on the power
+  ECO layout. The four-state reset check also runs on its routed netlist,
+  with ``scan_out`` reported as test data.
+
+15 Sign-off of 1.3
+==================
+
+``make signoff`` in a fresh clone of commit c855fd9 with an empty build
+folder rebuilt release 1.1 (ECO-stage DEF b26a084b), release 1.2 (ECO DEF
+06d758f4) and the power ECO layout (DEF 4f76baa8), and judged all three
+(``runs/signoff_release13.rst``):
+
+.. code-block:: text
+
+   frer (release 1.1): still in LVS and DRC when this record was written; every earlier check passed
+   SIGNOFF PASS frer_eco: 30 passed; not applicable: lock, levels, faults, record
+   SIGNOFF FAIL frer_power (not signed off): 29 passed; failed: goals; not applicable: lock, levels, faults, record
+           fail cell_area_um2: 8.46e+05 (at most 8.4557e+05)
+
+``lock`` read no copy of the locked files from the clone's folder in these
+runs; ``signoff lock`` in the clone passed. The release bars ran in the same clone (section 4 of the runs record of the release).
+
+The table below compares the power ECO layout with release 1.2 in the same
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - Power, workload run at tt_025C_1v80
+     - 161.02 mW
+     - 161.54 mW
+   * - Hold cells (``scripts/hold_cells.py``)
+     - 743
+     - 1,483
+   * - Cell area, utilization
+     - 846,000 um2, 49.29 %
+     - 869,491 um2, 49.61 %
+   * - Worst setup slack, func, ss_100C_1v60
+     - +0.442 ns
+     - +0.410 ns
+   * - Worst hold slack, shift, ff_n40C_1v95
+     - +0.056 ns
+     - +0.126 ns
+   * - Core tree at ss_100C_1v60, insertion and skew
+     - 3.478 ns, 0.447 ns (ff_n40C_1v95: 1.342, 0.195 ns)
+     - 3.497 ns, 0.460 ns
+   * - Static IR drop
+     - 0.021 %
+     - 0.022 %
+
+On the power ECO layout the hold cell count (743, at most 757), the scan
+shift check, the four-state reset check on the routed netlist, the clock
+report, the link-drop runs (20 of 20, every port and ports 0 and 2 at once)
+and the hand-off check (14 of 14 views, models within 11.1 ps) pass.
+
+16 Open items of 1.3
+====================
+
+``signoff/pending`` keeps the cell area goal of the power ECO
+(``frer_power:goals:cell_area_um2``): 846,000 um2 against at most 845,574
+um2. Release 1.3 is therefore not signed off, and release 1.2 stays the
+signed-off release. The row of release 1.2 for three sets of three ports
+under pressure (``buffer_pressure_several_ports``) stays as well.
+
+Known weaknesses: the saving is 0.52 mW, since SRAMs, registers and clock
+trees take 152 mW and the hold cells took only 0.34 mW; the frozen table
+excepts only the removed cells, because sign-off's placement check fails an
+``except`` name that a resize in place leaves unchanged; the stage reads
+setup 0.2 ns below sign-off; the padding record's re-implementation settings
+were not built; seven ``scan_out`` bits are unknown after reset on the
+routed netlist; the route-and-check procedure of the power ECO repeats the
+functional ECO's with one option more.
