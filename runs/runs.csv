@@ -49,3 +49,7 @@ power_eco_run3,working tree after ab1667f,power eco,0.182,,0.047,,0,,8954 gates 
 power_eco_run5,bfe4737,power eco,0.218,,0.089,,0,,rules per corner; margins 0.16 ss and 0.07 ff; 784 hold cells out; 187 shorter delay cells; 8916 gates resized; 18397 nets routed; 0 router violations
 power_eco_run6_signoff,bfe4737,signoff --only timing layout logic decks project,0.369,0.0,0.039,,0,843610,slack equiv routing antenna lvs drc and power passed (160.99 mW); electrical failed on 16 SRAM data pins over 0.5 ns and scan_out[7] without a buffer; frozen failed on resized names in except
 power_eco_run15,c855fd9,power eco,0.214,,0.090,,0,,slew at every pin of changed nets and the 5 % final margin on every net; port SRAM and near-limit nets held; 740 hold cells out; 182 shorter delay cells; 8214 gates resized; 17645 nets routed; 0 router violations
+signoff_release13,c855fd9 from a fresh clone,signoff,0.442,0.0,0.056,,0,846000,make signoff with --record; frer_power.toml SIGNOFF FAIL 29 passed; goals failed on cell area 846000 against at most 845574 um2; power 161.02 mW; 743 hold cells; frer_eco.toml SIGNOFF PASS 30 passed; core tree 3.478 ns skew 0.447 ns at ss
+power_link_drop13,c855fd9 from a fresh clone,netlist timing run,,,,,,,make power-link-drop-timing; 20 of 20 runs pass (ports 0 to 3 and ports 0 and 2 at once; both kinds; both corners); 2137 s with the corners side by side
+power_handoff13,layout of the c855fd9 clone,handoff,,,,,,,make handoff-compare handoff-figures on the power ECO database; 14 of 14 views; models within 11.1 ps at ss_100C_1v60; 2142 s
+ci19,c855fd9 from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside the release build; 10 passed 0 failed; about 16 min
