@@ -159,7 +159,10 @@ Other deviations and weaknesses:
   netlist reset check reports them as test data, and the integration notes
   say to ignore `scan_out` in functional operation.
 - The release 1.1 ECO script keeps its own copy of the next-size procedure,
-  as released.
+  as released. The power ECO's route step repeats the functional ECO's with
+  one option more, its violator list is read in two places, and the census
+  scripts repeat some timing-session set-up of the clock scripts; these were
+  found and not factored.
 - The link-drop pair runs drop ports 0 and 2 only, on one receive clock.
 - Mutants 9 and 16 survive as in release 1.1; the figures of section 11.8 for
   express frames of 192 words leave out a round-robin turn; each frame whose
