@@ -152,6 +152,12 @@ frame kinds (386 of 386 steps); every single-port run passed too.
 
 ``signoff run signoff/frer_power.toml --release -j 6`` started in the same
 clone as soon as the power ECO's run had recorded its figures. It compared
-the locked files (``lock`` passed) and had passed every check up to LVS
-when this was written, with DRC, the goals and the record still to come;
-with the cell-area goal missed it cannot pass.
+the locked files and every recorded figure, and failed on the cell-area goal
+alone, in 4967 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       462 of 462 items passed
+   FAIL  goals        7 of 8 items passed
+   SIGNOFF FAIL frer_power (not signed off): 31 passed; failed: goals; not applicable: levels, faults

@@ -49,7 +49,7 @@ empty build folder (`runs/signoff_release13.rst`):
   goal of at most 845,574 um2 that the census set before the ECO ran; power
   (161.02 mW, at most 161.26) and hold cells (743, at most 757) meet theirs.
   The row `frer_power:goals:cell_area_um2` in `signoff/pending` keeps the miss
-  open; no sign-off run was made with that row in place. `signoff run signoff/frer_power.toml --release` in the same clone had passed `lock` and every check up to LVS when this was written; it cannot pass while the goal misses.
+  open; no sign-off run was made with that row in place. `signoff run signoff/frer_power.toml --release` in the same clone gave SIGNOFF FAIL, 31 passed, failed: `goals` (with `lock` and `record`, 462 of 462 figures unchanged, passed), in 83 minutes.
 
 Release 1.3 is therefore **not signed off**: every sign-off check of the
 power ECO layout but the cell-area goal passed, and so did the project's
