@@ -94,17 +94,24 @@ scan-flush: place
 # which this target does not run. The parasitics are sign-off's for the
 # corner, and LINK_DROP_SPEF= estimates them from placement instead.
 # link-drop-timing runs every corner, port and frame kind of the lists below,
-# then every pair of ports (FIRST:SECOND) that drop together, and
-# link-drop-run one of them. LINK_DROP_PORT2 makes a run a pair.
+# then every pair of ports that drop together, and link-drop-run one of them.
+# LINK_DROP_PORT2 makes a run a pair. A pair is FIRST:SECOND, where both
+# links fall at the same word of the cut frame, or FIRST:SECOND:LAG, where
+# the second port's cut frame starts LAG body words later (earlier if
+# negative), so its link falls at another word and write pointer. The lag
+# must keep both drops among the body words of the marked mPacket, and the
+# testbench rejects any other. The first port drops at word 2 of an express
+# frame and at word 9 of a preemptable one, so lags from -4 to 1 fit both.
 LINK_DROP_DIR        ?= $(BUILD)/link_drop
 LINK_DROP_CORNERS    ?= ss_100C_1v60 ff_n40C_1v95
 LINK_DROP_PORTS      ?= 0 1 2 3
 LINK_DROP_KINDS      ?= express preemptable
-LINK_DROP_PAIRS      ?= 0:2
+LINK_DROP_PAIRS      ?= 0:2 1:3:-3
 LINK_DROP_PAIR_KINDS ?= $(LINK_DROP_KINDS)
 LINK_DROP_CORNER     ?= ss_100C_1v60
 LINK_DROP_PORT       ?= 0
 LINK_DROP_PORT2      ?=
+LINK_DROP_LAG        ?=
 LINK_DROP_KIND       ?= express
 LINK_DROP_DEF        ?= $(FLOW_BUILD)/eco/frer.def
 LINK_DROP_NETLIST    ?= $(FLOW_BUILD)/eco/frer.v
@@ -113,9 +120,10 @@ LINK_DROP_MARGIN_PS  ?= 2000
 LINK_DROP_THREADS    ?= 4
 LINK_DROP_CELL_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(LINK_DROP_CORNER).lib
 LINK_DROP_SDF_DIR     = $(LINK_DROP_DIR)/$(LINK_DROP_CORNER)
-LINK_DROP_SDF_PORTS   = $(sort $(LINK_DROP_PORTS) $(subst :, ,$(LINK_DROP_PAIRS)) $(LINK_DROP_PORT) $(LINK_DROP_PORT2))
-LINK_DROP_RUN_PORTS   = $(if $(LINK_DROP_PORT2),ports $(LINK_DROP_PORT) and $(LINK_DROP_PORT2),port $(LINK_DROP_PORT))
-LINK_DROP_RUN_FOLDER  = $(if $(LINK_DROP_PORT2),ports$(LINK_DROP_PORT)_$(LINK_DROP_PORT2),port$(LINK_DROP_PORT))
+LINK_DROP_PAIR_PORTS  = $(foreach pair,$(LINK_DROP_PAIRS),$(wordlist 1,2,$(subst :, ,$(pair))))
+LINK_DROP_SDF_PORTS   = $(sort $(LINK_DROP_PORTS) $(LINK_DROP_PAIR_PORTS) $(LINK_DROP_PORT) $(LINK_DROP_PORT2))
+LINK_DROP_RUN_PORTS   = $(if $(LINK_DROP_PORT2),ports $(LINK_DROP_PORT) and $(LINK_DROP_PORT2),port $(LINK_DROP_PORT))$(if $(LINK_DROP_LAG), lag $(LINK_DROP_LAG))
+LINK_DROP_RUN_FOLDER  = $(if $(LINK_DROP_PORT2),ports$(LINK_DROP_PORT)_$(LINK_DROP_PORT2),port$(LINK_DROP_PORT))$(if $(LINK_DROP_LAG),_lag$(LINK_DROP_LAG))
 LINK_DROP_RUN_DIR     = $(LINK_DROP_SDF_DIR)/$(LINK_DROP_RUN_FOLDER)_$(LINK_DROP_KIND)
 LINK_DROP_RUN_NAME    = $(LINK_DROP_CORNER) $(LINK_DROP_RUN_PORTS) $(LINK_DROP_KIND)
 
@@ -147,10 +155,11 @@ link-drop-timing:
 	done; \
 	for corner in $(LINK_DROP_CORNERS); do \
 	  for pair in $(LINK_DROP_PAIRS); do \
-	    first=$${pair%%:*}; second=$${pair##*:}; \
+	    first=$${pair%%:*}; rest=$${pair#*:}; second=$${rest%%:*}; lag=; \
+	    case $$rest in *:*) lag=$${rest#*:};; esac; \
 	    for kind in $(LINK_DROP_PAIR_KINDS); do \
-	      drop_run $$corner "ports $$first and $$second $$kind" \
-	        LINK_DROP_PORT=$$first LINK_DROP_PORT2=$$second LINK_DROP_KIND=$$kind; \
+	      drop_run $$corner "ports $$first and $$second$${lag:+ lag $$lag} $$kind" \
+	        LINK_DROP_PORT=$$first LINK_DROP_PORT2=$$second LINK_DROP_LAG=$$lag LINK_DROP_KIND=$$kind; \
 	    done; \
 	  done; \
 	done; \
@@ -192,11 +201,12 @@ link-drop-run:
 	  --threads $(LINK_DROP_THREADS) --build-threads $(LINK_DROP_THREADS) \
 	  -sdf $(LINK_DROP_DELAYS):link_drop_tb.dut=$(LINK_DROP_SDF_DIR)/frer.sdf \
 	  -tchk_xgen -tchk_report $(LINK_DROP_RUN_DIR)/violations.tsv \
-	  +port=$(LINK_DROP_PORT)$(if $(LINK_DROP_PORT2), +port2=$(LINK_DROP_PORT2)) +kind=$(LINK_DROP_KIND) \
+	  +port=$(LINK_DROP_PORT)$(if $(LINK_DROP_PORT2), +port2=$(LINK_DROP_PORT2))$(if $(LINK_DROP_LAG), +frame_lag=$(LINK_DROP_LAG)) \
+	  +kind=$(LINK_DROP_KIND) \
 	  +margin_ps=$(LINK_DROP_MARGIN_PS) \
 	  > $(LINK_DROP_RUN_DIR)/run.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep "^\[sdf\]\|^\[tchk\]\|^link drops on\|link falls\|^calibration\|^  \|window\|^step\|^counters\|^error limit\|^link drop:\|^LINK DROP\|^ERROR" \
+	grep "^\[sdf\]\|^\[tchk\]\|^link drops on\|link falls\|^cut frame at\|^calibration\|^  \|window\|^step\|^counters\|^error limit\|^link drop:\|^LINK DROP\|^ERROR" \
 	  $(LINK_DROP_RUN_DIR)/run.log | grep -v "^ *Time:\|^step .* errors 0$$" | head -n 60 | cut -c1-400; \
 	python3 tools/violation_summary.py $(LINK_DROP_RUN_DIR)/violations.tsv $(LINK_DROP_RUN_DIR)/run.log \
 	  > $(LINK_DROP_RUN_DIR)/violations.txt || status=1; \

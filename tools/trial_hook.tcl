@@ -21,3 +21,9 @@ proc eco_trial_undo { } {
 proc eco_route_options { } {
   return {-bridge_antennas}
 }
+
+# Antennas that neither bridges nor the ECO's taken-back changes cure get
+# diodes alone, no repeater or load gate
+proc eco_diode_repair { cell } {
+  repair_antennas $cell -diode_only
+}
