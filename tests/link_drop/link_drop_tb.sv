@@ -49,7 +49,10 @@ module link_drop_tb;
   // All are set before time advances, so the clock and data selects below
   // see no edge from the change. A second port given by +port2 runs on the
   // same receive clock as the first, carries the same frames under other
-  // frame numbers and loses its link at the same write edge.
+  // frame numbers and loses its link at the same write edge. With
+  // +frame_lag=N its cut frame starts N body words (4N receive cycles) after
+  // the first port's, or before it for a negative N, so the two links fall
+  // at different words of the frame and different write pointers.
   localparam int LANES = 2;
 
   int    port        = 0;
@@ -59,10 +62,14 @@ module link_drop_tb;
   int    lane_port [LANES] = '{0, 0};
   string kind        = "express";
   bit    preemptable = 1'b0;
+  bit    lagged      = 1'b0;
+  string lag_text    = "";
+  int    frame_lag   = 0;
 
   initial begin
     void'($value$plusargs("port=%d", port));
     pair = $value$plusargs("port2=%d", second_port);
+    lagged = $value$plusargs("frame_lag=%s", lag_text);
     void'($value$plusargs("kind=%s", kind));
     preemptable = (kind == "preemptable");
     lanes       = pair ? 2 : 1;
@@ -273,6 +280,7 @@ module link_drop_tb;
   realtime clock_seen [LANES][POINTER_FLOPS];
   realtime reset_seen [LANES][POINTER_FLOPS];
   realtime write_seen [LANES] = '{-1.0, -1.0};
+  realtime write_before [LANES];
   int      writes [LANES]     = '{0, 0};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -288,7 +296,8 @@ module link_drop_tb;
     // One write per edge, however many pointer bits change
     always @(write_pointer[lane]) begin
       if (link_up[lane_port[lane]] && !$isunknown(write_pointer[lane]) && rx_rise != write_seen[lane]) begin
-        write_seen[lane] = rx_rise;
+        write_before[lane] = write_seen[lane];
+        write_seen[lane]   = rx_rise;
         writes[lane]++;
       end
     end
@@ -396,6 +405,29 @@ module link_drop_tb;
     idle_words(IDLE_WORDS);
   endfunction
 
+  // The later copy of the cut frame gets idle words in front, so both start
+  // after the idle gap of the whole frame before them
+  function automatic void shift_second(input int first_index);
+    logic [36:0] frame_words [$];
+    logic [36:0] word;
+    int          cycles    = 4 * ((frame_lag < 0) ? -frame_lag : frame_lag);
+    int          first_at  = (frame_lag < 0) ? cycles : 0;
+    int          second_at = (frame_lag > 0) ? cycles : 0;
+
+    while (words.size() > first_index) frame_words.push_front(words.pop_back());
+    for (int index = 0; index < frame_words.size() + cycles; index++) begin
+      word = 37'h0;
+      if (index >= first_at && index - first_at < frame_words.size()) begin
+        word[36]   = frame_words[index - first_at][36];
+        word[17:0] = frame_words[index - first_at][17:0];
+      end
+      if (index >= second_at && index - second_at < frame_words.size()) begin
+        word[35:18] = frame_words[index - second_at][35:18];
+      end
+      words.push_back(word);
+    end
+  endfunction
+
   function automatic void note_frame(input int id, input bytes_t frame, input bit cut);
     sent[id]      = frame;
     whole[id]     = !cut;
@@ -406,7 +438,8 @@ module link_drop_tb;
   // and a continuation fragment, and the mark of a cut frame goes on the
   // continuation. The second port's copy has the same length and codes.
   function automatic int queue_frame(input bit cut);
-    int     id = next_id++;
+    int     id          = next_id++;
+    int     first_index = words.size();
     bytes_t frame;
     bytes_t second;
     bytes_t head;
@@ -423,6 +456,7 @@ module link_drop_tb;
       head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, continue_code(id), start_code(0)};
       queue_mpacket(head, frame[FRAGMENT_BYTES:$], crc32(frame), second[FRAGMENT_BYTES:$], crc32(second), cut);
     end
+    if (cut && lagged) shift_second(first_index);
 
     note_frame(id, frame, cut);
     if (pair) note_frame(id + SECOND_IDS, second, cut);
@@ -596,6 +630,39 @@ module link_drop_tb;
   realtime drop_edge;
   realtime second_shift = 0.0;
   realtime lane_drop [LANES];
+  int         cut_writes [LANES];
+  int         drop_word [LANES];
+  logic [2:0] drop_pointer [LANES];
+  int         lag_word [LANES];
+
+  // FIFO words of the frame, counted from 0 over all its fragments
+  function automatic int first_body_word();
+    return preemptable ? FRAGMENT_BYTES / 8 : 0;
+  endfunction
+
+  function automatic int last_body_word();
+    return (preemptable ? PREEMPT_BYTES : EXPRESS_BYTES) / 8 - 1;
+  endfunction
+
+  // A lagged port must write at the drop edge and 4 cycles before it, both
+  // inside the marked mPacket, or its drop is not swept across a write.
+  // The last word of a frame is written after the check word, off that
+  // 4-cycle pattern.
+  function automatic void check_drop_words();
+    int planned [LANES];
+    planned = '{drop_word[0], drop_word[0] - frame_lag};
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (planned[lane] < first_body_word() + 1 || planned[lane] > last_body_word()) begin
+        fail($sformatf("+frame_lag=%0d puts the drop of port %0d at word %0d of its cut frame, outside words %0d to %0d",
+                       frame_lag, lane_port[lane], planned[lane], first_body_word() + 1, last_body_word()));
+        finish_run();
+      end
+    end
+    if (drop_word[1] != planned[1]) begin
+      fail($sformatf("port %0d dropped at word %0d of its cut frame, word %0d by +frame_lag=%0d",
+                     second_port, drop_word[1], planned[1], frame_lag));
+    end
+  endfunction
 
   task automatic send_and_drop(input realtime offset, output int whole_id, output int cut_id);
     int      writes_before;
@@ -603,12 +670,14 @@ module link_drop_tb;
     int      lane;
     realtime last_write = -1.0;
     realtime earliest;
+    realtime last_edge [LANES];
 
     whole_id = queue_frame(1'b0);
     wait_sent();
 
     marks_before = marks;
     cut_id = queue_frame(1'b1);
+    cut_writes = writes;
     wait (marks != marks_before);
     forever begin
       writes_before = writes[0];
@@ -625,9 +694,21 @@ module link_drop_tb;
     end
     #(earliest - $realtime);
     drop_time = $realtime;
-    if (pair && write_seen[1] != write_seen[0]) begin
+    for (lane = 0; lane < lanes; lane++) begin
+      drop_word[lane]    = writes[lane] - cut_writes[lane] - ((write_seen[lane] > drop_edge - 0.001) ? 1 : 0);
+      drop_pointer[lane] = write_pointer[lane];
+    end
+    if (lagged) check_drop_words();
+
+    // A drop late after the edge can come after one port's pointer has
+    // taken the write of the drop edge and before the other's, so that
+    // write is left out of the comparison
+    for (lane = 0; lane < lanes; lane++) begin
+      last_edge[lane] = (write_seen[lane] > drop_edge - 0.001) ? write_before[lane] : write_seen[lane];
+    end
+    if (pair && last_edge[1] != last_edge[0]) begin
       fail($sformatf("port %0d last wrote at the edge of %.3f ns, port %0d at %.3f ns",
-                     second_port, write_seen[1], port, write_seen[0]));
+                     second_port, last_edge[1], port, last_edge[0]));
     end
 
     // The links fall in time order. A zero delay is left out, because it
@@ -699,6 +780,22 @@ module link_drop_tb;
     return pair ? $sformatf("rx%0d_clk and rx%0d_clk", port, second_port) : $sformatf("rx%0d_clk", port);
   endfunction
 
+  function automatic string lag_words();
+    return $sformatf("%0d word%s %s", (frame_lag < 0) ? -frame_lag : frame_lag,
+                     (frame_lag == 1 || frame_lag == -1) ? "" : "s", (frame_lag < 0) ? "earlier" : "later");
+  endfunction
+
+  // An optional sign and decimal digits only
+  function automatic bit parse_lag(input string text, output int value);
+    if (text.len() == 0) return 1'b0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (!(text[index] >= "0" && text[index] <= "9") && !(index == 0 && text.len() > 1 && (text[index] == "-" || text[index] == "+"))) begin
+        return 1'b0;
+      end
+    end
+    return $sscanf(text, "%d", value) == 1;
+  endfunction
+
   initial begin
     int          whole_id;
     int          cut_id;
@@ -727,7 +824,12 @@ module link_drop_tb;
       fail($sformatf("no such second port: +port2=%0d with +port=%0d", second_port, port));
       finish_run();
     end
-    $display("link drops on %s, %s frames", port_names(), kind);
+    if (lagged && (!pair || !parse_lag(lag_text, frame_lag) || frame_lag == 0)) begin
+      fail($sformatf("+frame_lag=%s needs a second port and a nonzero whole number of words", lag_text));
+      finish_run();
+    end
+    $display("link drops on %s, %s frames%s", port_names(), kind,
+             lagged ? $sformatf(", port %0d frame %s", second_port, lag_words()) : "");
 
     // Reset, then rejoin
     #(RESET_END) chip_rst_n = 1'b1;
@@ -777,6 +879,11 @@ module link_drop_tb;
       lane_high[1] -= second_shift;
       $display("port %0d link falls %+.3f ns from port %0d link", second_port, second_shift, port);
     end
+    if (lagged) begin
+      lag_word = drop_word;
+      $display("cut frame at the drop: port %0d at word %0d with write pointer %0d, port %0d at word %0d with write pointer %0d",
+               port, drop_word[0], drop_pointer[0], second_port, drop_word[1], drop_pointer[1]);
+    end
     for (int lane = 0; lane < lanes; lane++) begin
       centre_low  = (lane_low[lane] < centre_low) ? lane_low[lane] : centre_low;
       centre_high = (lane_high[lane] > centre_high) ? lane_high[lane] : centre_high;
@@ -814,6 +921,10 @@ module link_drop_tb;
       step_offset = offset;
       send_and_drop(offset, whole_id, cut_id);
       step_drop   = drop_time;
+      if (lagged && (drop_word[0] != lag_word[0] || drop_word[1] != lag_word[1])) begin
+        fail($sformatf("drops at words %0d and %0d, the calibration's at %0d and %0d",
+                       drop_word[0], drop_word[1], lag_word[0], lag_word[1]));
+      end
       clock_first = '{0, 0};
       #(drop_edge + RX_PERIOD / 2 - $realtime);
       for (int lane = 0; lane < lanes; lane++) begin
@@ -828,6 +939,12 @@ module link_drop_tb;
         $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d of %0d flops  frame %0d %s  frame %0d cut  errors %0d",
                  step_index + 1, offset, drop_time, clock_first[0], POINTER_FLOPS, whole_id,
                  delivered[whole_id] ? "delivered" : "MISSING", cut_id, errors);
+      end else if (lagged) begin
+        $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d and %0d of %0d flops  frames %0d and %0d %s  frames %0d and %0d cut at words %0d and %0d  errors %0d",
+                 step_index + 1, offset, drop_time, clock_first[0], clock_first[1], POINTER_FLOPS,
+                 whole_id, whole_id + SECOND_IDS,
+                 (delivered[whole_id] && delivered[whole_id + SECOND_IDS]) ? "delivered" : "MISSING",
+                 cut_id, cut_id + SECOND_IDS, drop_word[0], drop_word[1], errors);
       end else begin
         $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d and %0d of %0d flops  frames %0d and %0d %s  frames %0d and %0d cut  errors %0d",
                  step_index + 1, offset, drop_time, clock_first[0], clock_first[1], POINTER_FLOPS,
@@ -851,8 +968,9 @@ module link_drop_tb;
     end
 
     // A replay from the FIFO that the lane drops for its size or count
-    // never reaches the output, so the counters are read as well. Frames
-    // cut by a drop are not counted.
+    // never reaches the output, so the counters are read as well. A frame
+    // cut by a drop is open at the drop, at any body word of either port,
+    // and a link loss discards an open frame without counting it.
     for (int lane = 0; lane < lanes; lane++) begin
       counters = 10'h010 + 10'(4 * lane_port[lane]);
       read_register(counters, rx_frames[lane]);
