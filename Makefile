@@ -82,6 +82,7 @@ signoff: eco functional-eco
 	wait $$power || status=1; \
 	echo "== signoff frer_power"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_power.log | tail -n 40; \
 	$(MAKE) --no-print-directory power-hold-cells || status=1; \
+	$(MAKE) --no-print-directory power-frozen-check || status=1; \
 	$(MAKE) --no-print-directory power-scan-flush || status=1; \
 	$(MAKE) --no-print-directory power-reset-check || status=1; \
 	$(MAKE) --no-print-directory power-clock-report || status=1; \

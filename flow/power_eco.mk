@@ -5,6 +5,7 @@
 POWER_BUILD  = $(BUILD)/power_eco
 POWER_LAYOUT = $(POWER_BUILD)/layout
 POWER_INPUTS = $(FLOW_STAMPS)/eco_layout flow/scripts/power_eco.tcl flow/scripts/eco_procs.tcl $(POWER_TRIAL_HOOK) \
+               flow/scripts/handoff_spef.tcl \
                flow/scripts/route_check.tcl flow/scripts/pre_grt_hook.tcl flow/scripts/tie_padding.tcl \
                flow/scripts/eco_frozen.py flow/scripts/gds_pins.py flow/scripts/gds_fill_holes.py \
                constraints/frer_func.sdc constraints/frer_shift.sdc $(wildcard constraints/common/*.sdc) \
@@ -18,49 +19,52 @@ power-eco: functional-eco
 # Margins
 # -----------------------------------------------------------------------------
 
-# The stage times the four scenes on its own extraction, with the kit's
-# maximum RC rules at the slow corner and its minimum rules at the fast one,
-# as sign-off does. On the release 1.2 layout, with every hold cell's delay
-# taken off its worst path, the stage read the bypassed slack up to 0.155 ns
-# above sign-off at ss_100C_1v60 (shift mode) and up to 0.066 ns above it at
-# ff_n40C_1v95, on the paths left with under 0.5 ns. A hold cell goes only if
-# every hold path through it keeps these differences, rounded up, in the
-# stage's timing, so that sign-off reads at least zero. The trials time the
-# changed nets without wires, so they keep a guard band of 0.03 ns above the
-# margins, which the routed layout must then meet. A cell is resized only if
-# its paths keep 0.2 ns of setup, as in the functional ECO. The stage read
-# setup 0.2 ns below sign-off on the release layout.
-POWER_HOLD_MARGIN_SLOW = 0.16
-POWER_HOLD_MARGIN_FAST = 0.07
-POWER_ROUTE_GUARD      = 0.03
-POWER_SETUP_MARGIN     = 0.2
+# The stage times both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+# on parasitics extracted as sign-off extracts them. On the release 1.2
+# layout, over sign-off's 1,000 worst endpoints of each mode, corner and
+# side, the stage read setup at most 0.036 ns and hold at most 0.012 ns
+# (ss), 0.008 ns (tt) and 0.006 ns (ff) above sign-off (make power-margins).
+# The margins round these up to 10 ps, so that sign-off reads at least zero
+# where the stage reads its floor. The trials time the changed nets without
+# wires, so they keep a guard band of 0.03 ns above the margins, which the
+# routed layout must then meet.
+POWER_SETUP_MARGIN        = 0.04
+POWER_HOLD_MARGIN_SLOW    = 0.02
+POWER_HOLD_MARGIN_TYPICAL = 0.01
+POWER_HOLD_MARGIN_FAST    = 0.01
+POWER_ROUTE_GUARD         = 0.03
 
-# Changed nets end 5 % under the slew limit of the constraints, for the
-# difference between the two extractions
+# Changed nets end 5 % under the slew limit of the constraints, and a change
+# is tried only if its estimated slew stays under 85 % of that
 POWER_SLEW_LIMIT   = 0.5
 POWER_FINAL_MARGIN = 5
 
-# Nets into the SRAMs, and nets whose slew is already over 70 % of the limit,
-# keep their drivers and hold cells, since a longer route after the ECO can
-# take them over the limit
-POWER_CROWDED_SLEW = 0.35
+# An antenna that the router's bridges and the taking back of changes can't
+# cure gets this diode
+POWER_DIODE_CELL = sky130_fd_sc_hd__diode_2
 
 # -----------------------------------------------------------------------------
 # ECO on the routed release 1.2 database
 # -----------------------------------------------------------------------------
 
+POWER_TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_ENV = POWER_SLOW_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" POWER_TYPICAL_LIBS="$(POWER_TYPICAL_LIB) $(FLOW_SRAM_LIBS)" \
+  POWER_FAST_LIBS="$(ECO_FAST_LIB) $(FLOW_SRAM_LIBS)" POWER_INPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb \
+  POWER_FUNC_SDC=constraints/frer_func.sdc POWER_SHIFT_SDC=constraints/frer_shift.sdc \
+  POWER_HOLD_MARGIN_SLOW=$(POWER_HOLD_MARGIN_SLOW) POWER_HOLD_MARGIN_TYPICAL=$(POWER_HOLD_MARGIN_TYPICAL) \
+  POWER_HOLD_MARGIN_FAST=$(POWER_HOLD_MARGIN_FAST) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) POWER_ROUTE_GUARD=$(POWER_ROUTE_GUARD) \
+  POWER_SLEW_LIMIT=$(POWER_SLEW_LIMIT) POWER_FINAL_MARGIN=$(POWER_FINAL_MARGIN) POWER_DIODE_CELL=$(POWER_DIODE_CELL) \
+  POWER_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACTS)" POWER_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
+  POWER_SLOW_RULES=$(HANDOFF_RULES).max.calibre POWER_TYPICAL_RULES=$(HANDOFF_RULES).nom.calibre \
+  POWER_FAST_RULES=$(HANDOFF_RULES).min.calibre FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(FLOW_PLATFORM) \
+  FLOW_SCRIPTS=$(CURDIR)/flow/scripts POWER_TRIAL_HOOK=$(CURDIR)/$(POWER_TRIAL_HOOK) \
+  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5
+
 flow-run-power_layout:
 	@mkdir -p $(POWER_LAYOUT)
-	POWER_SLOW_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" POWER_FAST_LIBS="$(ECO_FAST_LIB) $(FLOW_SRAM_LIBS)" \
-	  POWER_INPUT_ODB=$(FLOW_RESULTS)/8_functional_eco.odb \
-	  POWER_FUNC_SDC=constraints/frer_func.sdc POWER_SHIFT_SDC=constraints/frer_shift.sdc \
-	  POWER_REPORTS=$(POWER_LAYOUT) POWER_HOLD_MARGIN_SLOW=$(POWER_HOLD_MARGIN_SLOW) POWER_HOLD_MARGIN_FAST=$(POWER_HOLD_MARGIN_FAST) POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) POWER_ROUTE_GUARD=$(POWER_ROUTE_GUARD) \
-	  POWER_SLEW_LIMIT=$(POWER_SLEW_LIMIT) POWER_FINAL_MARGIN=$(POWER_FINAL_MARGIN) POWER_CROWDED_SLEW=$(POWER_CROWDED_SLEW) \
-	  POWER_CUT_OHMS="$(EXTRACT_CUT_OHMS)" POWER_SLOW_RULES=$(HANDOFF_RULES).max.calibre POWER_FAST_RULES=$(HANDOFF_RULES).min.calibre \
+	$(POWER_ENV) POWER_REPORTS=$(POWER_LAYOUT) \
 	  POWER_OUTPUT_ODB=$(FLOW_RESULTS)/9_power_eco.odb POWER_DEF=$(FLOW_RESULTS)/9_power_eco.def \
-	  POWER_NETLIST=$(POWER_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(FLOW_PLATFORM) \
-	  FLOW_SCRIPTS=$(CURDIR)/flow/scripts POWER_TRIAL_HOOK=$(CURDIR)/$(POWER_TRIAL_HOOK) \
-	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 $(PNR_CMD) flow/scripts/power_eco.tcl > $(POWER_LAYOUT)/frer_power.log 2>&1 \
+	  POWER_NETLIST=$(POWER_LAYOUT)/frer.v $(PNR_CMD) flow/scripts/power_eco.tcl > $(POWER_LAYOUT)/frer_power.log 2>&1 \
 	  || { tail -n 30 $(POWER_LAYOUT)/frer_power.log; exit 1; }
 	grep "^eco:" $(POWER_LAYOUT)/frer_power.log
 	cp $(FLOW_RESULTS)/9_power_eco.def $(POWER_LAYOUT)/frer.def
@@ -75,10 +79,30 @@ flow-run-power_layout:
 	  > $(POWER_LAYOUT)/frer_holes.log 2>&1 || { tail -n 30 $(POWER_LAYOUT)/frer_holes.log; exit 1; }
 	tail -n 1 $(POWER_LAYOUT)/frer_holes.log
 
+# Worst endpoints of every scene on the release 1.2 layout as the stage reads
+# them, against sign-off's reports of that layout from make signoff, which
+# this target does not run
+POWER_MARGINS = $(POWER_BUILD)/margins
+
+.PHONY: power-margins
+power-margins:
+	@mkdir -p $(POWER_MARGINS)
+	$(POWER_ENV) POWER_REPORTS=$(POWER_MARGINS) POWER_MEASURE=$(POWER_MARGINS)/stage.tsv \
+	  $(PNR_CMD) flow/scripts/power_eco.tcl > $(POWER_MARGINS)/stage.log 2>&1 || { tail -n 30 $(POWER_MARGINS)/stage.log; exit 1; }
+	$(FLOW_PYTHON) scripts/stage_margins.py --stage $(POWER_MARGINS)/stage.tsv --signoff $(BUILD)/signoff/frer_eco/timing \
+	  --worst 1000
+
 # The frozen table of the power sign-off lists the cells that the ECO took
 # out or resized. This copies the list of the last run into signoff/.
 power-frozen: power-eco
 	cp $(POWER_LAYOUT)/frer_power_frozen.toml signoff/frer_power_frozen.toml
+
+# The committed table against the two DEFs: its names and its counts, that
+# of the cells resized in place included, and no cell moved
+.PHONY: power-frozen-check
+power-frozen-check:
+	$(FLOW_PYTHON) flow/scripts/eco_frozen.py --power --start $(ECO_LAYOUT)/frer.def --final $(POWER_LAYOUT)/frer.def \
+	  --check signoff/frer_power_frozen.toml
 
 # -----------------------------------------------------------------------------
 # Project checks on the power ECO layout
@@ -108,8 +132,8 @@ power-clock-report:
 	  grep -v "^\[" $(POWER_BUILD)/clocks/$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# Every port, both frame kinds and the pair of ports 0 and 2, with the two
-# corners side by side
+# Every port, both frame kinds and the pairs of ports that drop together,
+# with the two corners side by side
 power-link-drop-timing:
 	@mkdir -p $(POWER_BUILD)/link_drop; status=0; \
 	for corner in $(LINK_DROP_CORNERS); do \

@@ -10,9 +10,17 @@
 
 import argparse
 import csv
-import re
 import sys
 from collections import Counter, defaultdict
+
+
+HELD = {
+    "port": "held, on a port's net",
+    "clock": "held, on a clock net",
+    "reset": "held, in the reset distribution",
+    "register": "held, a register or macro",
+    "antenna": "held, an antenna cell",
+}
 
 
 def main():
@@ -32,51 +40,44 @@ def main():
 
     kept_names = set()
     reasons = defaultdict(Counter)
+    outside = Counter()
     for row in kept:
         cell = row["cell"]
+        if cell not in census and row["reason"].startswith("held-"):
+            outside[row["reason"][5:]] += 1
+            continue
         if cell not in census:
             sys.exit(f"hold_kept: FAIL, kept cell {cell} is not in the census")
         if f"- {cell} " not in text:
             sys.exit(f"hold_kept: FAIL, kept cell {cell} is not in the DEF")
         kept_names.add(cell)
         group = census[cell]["group_ff"]
-        if row["reason"] == "estimate":
+        reason = row["reason"]
+        if reason == "estimate":
             why = f"estimate under the margin, {row['scene']}"
-        elif row["reason"] == "trial":
+        elif reason == "trial":
             why = f"trial missed a floor, {row['scene']}"
+        elif reason == "slew":
+            why = "merged net's estimated slew over the limit"
+        elif reason.startswith("held-"):
+            why = HELD.get(reason[5:])
+            if why is None:
+                sys.exit(f"hold_kept: FAIL, kept cell {cell} has the unknown rule {reason}")
         else:
-            why = f"put back after routing ({row['reason']})"
+            why = f"put back after routing ({reason})"
         reasons[group][why] += 1
 
-    # Cells that the ECO held by rule are in neither list: those on a port's
-    # net, and those on a net into an SRAM or already near the slew limit
-    port_cells = set()
-    sram_cells = set()
-    start = text.index("\nNETS ")
-    for entry in text[start:text.index("\nEND NETS", start)].split(";"):
-        head = entry.split("+ ROUTED")[0]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        cells = {inst.replace("\\", "") for inst, pin in pins}
-        if "PIN" in cells:
-            port_cells |= cells
-        if any(".u_macro" in cell for cell in cells):
-            sram_cells |= cells
-
+    # Every census cell is either gone from the DEF or kept with a reason
     totals = Counter(row["group_ff"] for row in census.values())
     removed = Counter()
+    unexplained = []
     for cell, row in census.items():
         if cell in kept_names:
             continue
         if f"- {cell} " not in text:
             removed[row["group_ff"]] += 1
-        elif cell.startswith(("input", "output")):
-            continue
-        elif cell in port_cells:
-            reasons[row["group_ff"]]["held, on a port's net"] += 1
-        elif cell in sram_cells:
-            reasons[row["group_ff"]]["held, on a net into an SRAM"] += 1
         else:
-            reasons[row["group_ff"]]["held, near the slew limit at the start"] += 1
+            unexplained.append(cell)
 
     # Port buffers that hold repair made delay cells are in the census, but
     # the ECO leaves port cells as they are
@@ -88,6 +89,11 @@ def main():
     held = sum(sum(counts.values()) for counts in reasons.values())
     left = sum(totals.values()) - sum(removed.values()) - held
     print(f"{'total':52s} {sum(totals.values()):6d} {sum(removed.values()):8d} {held:6d} {left:6d}")
+    for rule, count in sorted(outside.items()):
+        print(f"held by rule outside the census ({rule}): {count}")
+    if unexplained:
+        sys.exit(f"hold_kept: FAIL, {len(unexplained)} census cells are in the DEF with no reason kept, "
+                 f"first {unexplained[0]}")
 
 
 if __name__ == "__main__":

@@ -10,9 +10,9 @@
 start  = "build/functional_eco/layout/frer.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The ECO takes out hold cells that no hold check needs and gives combinational cells and buffers with spare setup slack a smaller size in place, which keeps their places. Every other cell keeps its place and master, and the trees their cells."
-# 8396 cells resized in place, not listed
+# 8855 cells resized in place, not listed
 except = [
-  # 740 cells taken out
+  # 837 cells taken out
   "hold44356",
   "hold44358",
   "hold44359",
@@ -29,10 +29,10 @@ except = [
   "hold44382",
   "hold44384",
   "hold44386",
-  "hold44388",
-  "hold44391",
+  "hold44389",
+  "hold44393",
   "hold44395",
-  "hold44397",
+  "hold44398",
   "hold44400",
   "hold44401",
   "hold44402",
@@ -44,7 +44,7 @@ except = [
   "hold44414",
   "hold44415",
   "hold44418",
-  "hold44421",
+  "hold44422",
   "hold44424",
   "hold44429",
   "hold44432",
@@ -100,6 +100,7 @@ except = [
   "hold44544",
   "hold44545",
   "hold44546",
+  "hold44547",
   "hold44549",
   "hold44552",
   "hold44555",
@@ -119,6 +120,7 @@ except = [
   "hold44579",
   "hold44582",
   "hold44585",
+  "hold44587",
   "hold44588",
   "hold44591",
   "hold44594",
@@ -127,38 +129,49 @@ except = [
   "hold44603",
   "hold44606",
   "hold44609",
-  "hold44611",
+  "hold44610",
   "hold44612",
+  "hold44614",
   "hold44615",
+  "hold44617",
   "hold44618",
   "hold44621",
+  "hold44622",
   "hold44624",
   "hold44625",
   "hold44626",
   "hold44627",
   "hold44630",
+  "hold44632",
   "hold44633",
   "hold44636",
+  "hold44637",
   "hold44639",
+  "hold44640",
   "hold44642",
   "hold44645",
   "hold44648",
   "hold44651",
   "hold44654",
   "hold44657",
+  "hold44659",
   "hold44660",
   "hold44663",
-  "hold44664",
   "hold44665",
   "hold44666",
   "hold44669",
   "hold44672",
+  "hold44673",
   "hold44675",
   "hold44678",
   "hold44681",
   "hold44684",
+  "hold44685",
   "hold44687",
+  "hold44689",
   "hold44690",
+  "hold44692",
+  "hold44693",
   "hold44694",
   "hold44696",
   "hold44697",
@@ -209,10 +222,11 @@ except = [
   "hold44805",
   "hold44807",
   "hold44808",
-  "hold44811",
+  "hold44812",
   "hold44813",
   "hold44814",
   "hold44816",
+  "hold44818",
   "hold44821",
   "hold44824",
   "hold44826",
@@ -220,7 +234,7 @@ except = [
   "hold44830",
   "hold44831",
   "hold44834",
-  "hold44836",
+  "hold44835",
   "hold44837",
   "hold44838",
   "hold44840",
@@ -256,10 +270,10 @@ except = [
   "hold44903",
   "hold44905",
   "hold44906",
-  "hold44907",
+  "hold44908",
   "hold44911",
   "hold44912",
-  "hold44914",
+  "hold44913",
   "hold44915",
   "hold44918",
   "hold44919",
@@ -272,8 +286,9 @@ except = [
   "hold44935",
   "hold44938",
   "hold44940",
-  "hold44943",
+  "hold44942",
   "hold44947",
+  "hold44948",
   "hold44950",
   "hold44953",
   "hold44955",
@@ -283,13 +298,16 @@ except = [
   "hold44972",
   "hold44979",
   "hold44986",
+  "hold45017",
   "hold45018",
   "hold45019",
   "hold45020",
+  "hold45021",
   "hold45022",
   "hold45023",
   "hold45024",
   "hold45025",
+  "hold45026",
   "hold45027",
   "hold45028",
   "hold45029",
@@ -297,12 +315,18 @@ except = [
   "hold45031",
   "hold45032",
   "hold45033",
+  "hold45034",
   "hold45037",
   "hold45040",
   "hold45043",
   "hold45046",
+  "hold45049",
   "hold45052",
+  "hold45055",
+  "hold45058",
   "hold45061",
+  "hold45064",
+  "hold45067",
   "hold45071",
   "hold45073",
   "hold45076",
@@ -311,6 +335,8 @@ except = [
   "hold45086",
   "hold45088",
   "hold45111",
+  "hold45203",
+  "hold45205",
   "hold45208",
   "hold45212",
   "hold45213",
@@ -321,22 +347,45 @@ except = [
   "hold45218",
   "hold45220",
   "hold45223",
-  "hold45226",
+  "hold45225",
+  "hold45227",
   "hold45230",
   "hold45231",
   "hold45232",
+  "hold45233",
+  "hold45234",
+  "hold45236",
+  "hold45237",
+  "hold45238",
+  "hold45239",
   "hold45240",
+  "hold45241",
   "hold45242",
   "hold45243",
-  "hold45245",
-  "hold45251",
+  "hold45244",
+  "hold45246",
+  "hold45247",
+  "hold45249",
+  "hold45250",
+  "hold45252",
+  "hold45253",
+  "hold45254",
+  "hold45255",
   "hold45256",
+  "hold45257",
   "hold45258",
   "hold45259",
+  "hold45260",
   "hold45261",
   "hold45262",
+  "hold45263",
+  "hold45264",
+  "hold45265",
   "hold45266",
+  "hold45268",
   "hold45269",
+  "hold45270",
+  "hold45272",
   "hold45273",
   "hold45274",
   "hold45277",
@@ -345,12 +394,14 @@ except = [
   "hold45280",
   "hold45281",
   "hold45282",
+  "hold45283",
   "hold45284",
   "hold45285",
   "hold45286",
   "hold45287",
   "hold45288",
   "hold45289",
+  "hold45290",
   "hold45291",
   "hold45292",
   "hold45293",
@@ -360,6 +411,8 @@ except = [
   "hold45298",
   "hold45299",
   "hold45300",
+  "hold45301",
+  "hold45302",
   "hold45303",
   "hold45304",
   "hold45305",
@@ -373,6 +426,7 @@ except = [
   "hold45315",
   "hold45316",
   "hold45317",
+  "hold45318",
   "hold45320",
   "hold45322",
   "hold45323",
@@ -414,6 +468,7 @@ except = [
   "hold45365",
   "hold45366",
   "hold45367",
+  "hold45368",
   "hold45369",
   "hold45370",
   "hold45371",
@@ -424,16 +479,17 @@ except = [
   "hold45376",
   "hold45379",
   "hold45380",
-  "hold45381",
   "hold45382",
   "hold45384",
+  "hold45385",
   "hold45387",
+  "hold45388",
   "hold45389",
   "hold45391",
   "hold45392",
   "hold45393",
   "hold45395",
-  "hold45397",
+  "hold45396",
   "hold45398",
   "hold45399",
   "hold45400",
@@ -450,11 +506,15 @@ except = [
   "hold45412",
   "hold45413",
   "hold45414",
+  "hold45415",
+  "hold45416",
   "hold45417",
   "hold45418",
   "hold45420",
   "hold45421",
   "hold45422",
+  "hold45423",
+  "hold45424",
   "hold45425",
   "hold45426",
   "hold45427",
@@ -463,8 +523,8 @@ except = [
   "hold45430",
   "hold45431",
   "hold45432",
+  "hold45433",
   "hold45434",
-  "hold45435",
   "hold45436",
   "hold45437",
   "hold45438",
@@ -472,7 +532,9 @@ except = [
   "hold45440",
   "hold45441",
   "hold45442",
+  "hold45443",
   "hold45444",
+  "hold45445",
   "hold45446",
   "hold45447",
   "hold45449",
@@ -483,6 +545,7 @@ except = [
   "hold45454",
   "hold45455",
   "hold45456",
+  "hold45457",
   "hold45458",
   "hold45459",
   "hold45460",
@@ -491,7 +554,6 @@ except = [
   "hold45463",
   "hold45464",
   "hold45465",
-  "hold45466",
   "hold45468",
   "hold45470",
   "hold45471",
@@ -502,11 +564,13 @@ except = [
   "hold45476",
   "hold45477",
   "hold45478",
+  "hold45479",
   "hold45480",
   "hold45482",
   "hold45483",
   "hold45484",
   "hold45485",
+  "hold45486",
   "hold45487",
   "hold45488",
   "hold45489",
@@ -516,6 +580,7 @@ except = [
   "hold45493",
   "hold45494",
   "hold45495",
+  "hold45496",
   "hold45497",
   "hold45498",
   "hold45499",
@@ -528,6 +593,7 @@ except = [
   "hold45507",
   "hold45508",
   "hold45509",
+  "hold45510",
   "hold45511",
   "hold45512",
   "hold45513",
@@ -545,6 +611,7 @@ except = [
   "hold45527",
   "hold45528",
   "hold45529",
+  "hold45530",
   "hold45531",
   "hold45532",
   "hold45533",
@@ -558,8 +625,14 @@ except = [
   "hold45916",
   "hold45917",
   "hold45919",
+  "hold45920",
+  "hold45925",
   "hold45943",
   "hold45944",
+  "hold45945",
+  "hold45946",
+  "hold45947",
+  "hold45948",
   "hold45949",
   "hold45950",
   "hold45951",
@@ -567,19 +640,23 @@ except = [
   "hold45953",
   "hold45954",
   "hold45956",
+  "hold45958",
   "hold45960",
   "hold45961",
+  "hold45962",
   "hold45963",
   "hold45964",
   "hold45965",
   "hold45966",
   "hold45967",
   "hold45968",
+  "hold45969",
   "hold45970",
   "hold45971",
   "hold45972",
   "hold45973",
   "hold45974",
+  "hold45975",
   "hold45976",
   "hold45977",
   "hold45978",
@@ -699,6 +776,7 @@ except = [
   "hold46094",
   "hold46095",
   "hold46096",
+  "hold46097",
   "hold46098",
   "hold46099",
   "hold46100",
@@ -706,53 +784,72 @@ except = [
   "hold46102",
   "hold46103",
   "hold46104",
-  "hold46105",
   "hold46106",
   "hold46107",
   "hold46108",
   "hold46109",
   "hold46110",
   "hold46111",
+  "hold46112",
+  "hold46113",
+  "hold46114",
   "hold46115",
   "hold46116",
+  "hold46117",
   "hold46118",
   "hold46119",
   "hold46120",
+  "hold46121",
+  "hold46122",
   "hold46123",
   "hold46124",
   "hold46125",
   "hold46126",
   "hold46127",
   "hold46128",
+  "hold46129",
+  "hold46130",
   "hold46131",
+  "hold46132",
   "hold46133",
+  "hold46134",
+  "hold46135",
+  "hold46136",
+  "hold46137",
+  "hold46138",
   "hold46139",
+  "hold46140",
+  "hold46141",
   "hold46142",
   "hold46143",
   "hold46144",
+  "hold46145",
+  "hold46146",
   "hold46147",
   "hold46148",
   "hold46149",
+  "hold46150",
   "hold46151",
   "hold46152",
   "hold46153",
+  "hold46154",
   "hold46155",
+  "hold46156",
   "hold46157",
   "hold46158",
   "hold46159",
   "hold46160",
   "hold46161",
-  "hold46162",
-  "hold46163",
   "hold49118",
   "hold49119",
   "hold49120",
   "hold49121",
   "hold49159",
   "hold49160",
-  "rebuffer13144",
-  "rebuffer34801",
-  "rebuffer41471",
+  "rebuffer1403",
+  "rebuffer25596",
+  "rebuffer29437",
+  "rebuffer34804",
   # 0 cells moved
   # 0 cells tree sinks added or taken out
 ]

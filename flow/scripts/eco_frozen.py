@@ -58,13 +58,48 @@ def components(path):
     return cells
 
 
+# The table's own counts, in its comments, and its names must be those of
+# the two DEFs, and a power ECO moves no cell
+def check(path, groups, resized):
+    text = open(path).read()
+    problems = []
+    if resized is not None:
+        found = re.findall(r"^# (\d+) cells resized in place, not listed$", text, re.M)
+        if len(found) != 1:
+            problems.append("no single count of resized cells")
+        elif int(found[0]) != len(resized):
+            problems.append(f"{found[0]} cells resized by the table's comment, {len(resized)} by the DEFs")
+        moved = dict(groups)["moved"]
+        if moved:
+            problems.append(f"{len(moved)} cells moved, first {moved[0]}")
+    for title, names in groups:
+        found = re.findall(rf"^  # (\d+) cells {re.escape(title)}$", text, re.M)
+        if len(found) != 1 or int(found[0]) != len(names):
+            problems.append(f"count of cells {title}: table {found}, DEFs {len(names)}")
+    listed = re.findall(r'^  "([^"]+)",$', text, re.M)
+    expected = [name for _, names in groups for name in names]
+    if sorted(listed) != sorted(expected):
+        problems.append(f"{len(set(listed) ^ set(expected))} names differ between the table and the DEFs")
+    counts = ", ".join(f"{len(names)} {title}" for title, names in groups)
+    if resized is not None:
+        counts += f", {len(resized)} resized in place"
+    if problems:
+        for problem in problems:
+            print(f"eco_frozen: {problem}")
+        sys.exit(f"eco_frozen: FAIL, {path} does not match the DEFs ({counts})")
+    print(f"eco_frozen: PASS, {path} matches the DEFs ({counts})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="routed DEF of the release layout")
     parser.add_argument("--final", required=True, help="DEF of the ECO")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="frozen table to write")
+    parser.add_argument("--check", help="frozen table whose counts and names must match the two DEFs")
     parser.add_argument("--power", action="store_true", help="list resized cells, with the power ECO's header")
     args = parser.parse_args()
+    if bool(args.output) == bool(args.check):
+        sys.exit("eco_frozen: FAIL, give exactly one of --output and --check")
 
     start = components(args.start)
     final = components(args.final)
@@ -86,6 +121,9 @@ def main():
             sinks.append(name)
 
     groups = [("taken out", removed), ("moved", moved), ("tree sinks added or taken out", sinks)]
+    if args.check:
+        check(args.check, groups, resized if args.power else None)
+        return
     with open(args.output, "w") as out:
         out.write(POWER_HEADER if args.power else HEADER)
         out.write("\n[frozen]\n")

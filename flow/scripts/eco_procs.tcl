@@ -109,6 +109,7 @@ proc touch { net } {
 # within spacing of a cell's outline shorts or crowds it. Such nets lose
 # their wires with the touched ones. Only nets on cells within 20 um are
 # searched, since li1 wires stay near their own pins.
+set cleared_under [dict create]
 proc clear_under { insts } {
   global block dbu
   set reach  [expr {20 * $dbu}]
@@ -168,10 +169,82 @@ proc clear_under { insts } {
       }
     }
   }
-  global report
+  global report cleared_under
   dict for {name cell} $cleared {
     touch [$block findNet $name]
     puts $report "clear $name under $cell"
+    dict set cleared_under [string map {\\ {}} $name] $cell
   }
   return [dict size $cleared]
+}
+
+# -----------------------------------------------------------------------------
+# Routing and limits
+# -----------------------------------------------------------------------------
+
+# Routes the touched nets again, globally and in detail, with the router's
+# options given
+proc route_touched { label reports args } {
+  global block touched_nets rerouted report
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    if { ![dict exists $rerouted $name] } {
+      puts $report "route $name"
+    }
+    dict set rerouted $name 1
+  }
+  set touched_nets [dict create]
+  set congestion $reports/congestion_$label.rpt
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set edges  0
+  set tracks 0
+  set channel [open $congestion]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
+      incr edges
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $channel
+  puts "eco: global route $label, $edges gcell edges over the adjusted capacity by $tracks tracks"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$args
+  puts "eco: detailed route $label, [route_violations $reports/route_drc.rpt] violations"
+}
+
+# Pins and ports over their slew or load limit in either mode. A report
+# line that names neither is counted, for the caller to fail on.
+set unresolved_violators 0
+proc limit_violators { } {
+  set pins {}
+  foreach mode {func shift} {
+    set_mode $mode
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { ![string match "*(VIOLATED)" $line] } {
+        continue
+      }
+      set pin [get_pins -quiet [lindex $line 0]]
+      if { $pin eq "" } {
+        set pin [get_ports -quiet [lindex $line 0]]
+      }
+      if { $pin eq "" } {
+        puts "eco: no pin or port for the report line: $line"
+        incr ::unresolved_violators
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  set_mode func
+  return $pins
 }

@@ -821,41 +821,6 @@ proc repair_changed { resize } {
 # Nets touched since the last route lose their wires and are routed again.
 # Every net routed joins the ECO's list of rerouted nets.
 set rerouted [dict create]
-proc route_touched { label } {
-  global block touched_nets rerouted report
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    if { ![dict exists $rerouted $name] } {
-      puts $report "route $name"
-    }
-    dict set rerouted $name 1
-  }
-  set touched_nets [dict create]
-  set congestion $::env(ECO_REPORTS)/congestion_$label.rpt
-  file delete $congestion
-  global_route -end_incremental -congestion_report_file $congestion
-  set edges  0
-  set tracks 0
-  set channel [open $congestion]
-  while { [gets $channel line] >= 0 } {
-    if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
-      incr edges
-      incr tracks [expr {$usage - $capacity}]
-    }
-  }
-  close $channel
-  puts "eco: global route $label, $edges gcell edges over the adjusted capacity by $tracks tracks"
-  detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -verbose 1
-  puts "eco: detailed route $label, [route_violations $::env(ECO_REPORTS)/route_drc.rpt] violations"
-}
-
 estimate_parasitics -placement
 report_changed "placed, before repair"
 puts "eco: repair on placement changed [repair_changed 0] cells"
@@ -864,7 +829,7 @@ report_changed "placed, after repair"
 source $::env(FLOW_SCRIPTS)/pre_grt_hook.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-route_touched placed
+route_touched placed $::env(ECO_REPORTS)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_changed "routed"
 
@@ -889,7 +854,7 @@ proc changed_misses { } {
 for { set pass 1 } { $pass <= 4 && [changed_misses] > 0 } { incr pass } {
   global_route -start_incremental
   puts "eco: repair $pass on extracted wires changed [repair_changed 1] cells"
-  route_touched repair$pass
+  route_touched repair$pass $::env(ECO_REPORTS)
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   report_changed "routed after repair $pass"
 }

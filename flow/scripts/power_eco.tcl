@@ -6,7 +6,7 @@
 # Design, scenes and constraints
 # -----------------------------------------------------------------------------
 
-foreach library [concat $::env(POWER_SLOW_LIBS) $::env(POWER_FAST_LIBS)] {
+foreach library [concat $::env(POWER_SLOW_LIBS) $::env(POWER_TYPICAL_LIBS) $::env(POWER_FAST_LIBS)] {
   read_liberty $library
 }
 read_db $::env(POWER_INPUT_ODB)
@@ -14,11 +14,12 @@ read_db $::env(POWER_INPUT_ODB)
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(POWER_FUNC_SDC)
 read_sdc -mode shift $::env(POWER_SHIFT_SDC)
-set scenes {func_ss func_ff shift_ss shift_ff}
-define_scene func_ss  -mode func  -liberty $::env(POWER_SLOW_LIBS)
-define_scene func_ff  -mode func  -liberty $::env(POWER_FAST_LIBS)
-define_scene shift_ss -mode shift -liberty $::env(POWER_SLOW_LIBS)
-define_scene shift_ff -mode shift -liberty $::env(POWER_FAST_LIBS)
+set scenes {func_ss func_tt func_ff shift_ss shift_tt shift_ff}
+foreach mode {func shift} {
+  define_scene ${mode}_ss -mode $mode -liberty $::env(POWER_SLOW_LIBS)
+  define_scene ${mode}_tt -mode $mode -liberty $::env(POWER_TYPICAL_LIBS)
+  define_scene ${mode}_ff -mode $mode -liberty $::env(POWER_FAST_LIBS)
+}
 
 # The specification's 5 % OCV, and 10 % on the SRAMs, whose views are
 # typical only
@@ -32,9 +33,6 @@ foreach mode {func shift} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach {layer ohms} $::env(POWER_CUT_OHMS) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 source $::env(FLOW_SCRIPTS)/route_check.tcl
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 source $::env(POWER_TRIAL_HOOK)
@@ -42,23 +40,38 @@ source $::env(POWER_TRIAL_HOOK)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set report [open $::env(POWER_REPORTS)/changes.txt w]
-set hold_margins [dict create func_ss $::env(POWER_HOLD_MARGIN_SLOW) shift_ss $::env(POWER_HOLD_MARGIN_SLOW) \
-                   func_ff $::env(POWER_HOLD_MARGIN_FAST) shift_ff $::env(POWER_HOLD_MARGIN_FAST)]
 set setup_margin $::env(POWER_SETUP_MARGIN)
-set slew_limit   [expr {$::env(POWER_SLEW_LIMIT) * (1.0 - $::env(POWER_FINAL_MARGIN) / 100.0)}]
+set hold_margins [dict create]
+foreach mode {func shift} {
+  foreach {corner margin} [list ss $::env(POWER_HOLD_MARGIN_SLOW) tt $::env(POWER_HOLD_MARGIN_TYPICAL) \
+                             ff $::env(POWER_HOLD_MARGIN_FAST)] {
+    dict set hold_margins ${mode}_$corner $margin
+  }
+}
+set slew_limit [expr {$::env(POWER_SLEW_LIMIT) * (1.0 - $::env(POWER_FINAL_MARGIN) / 100.0)}]
 
-# Sign-off extracts the slow corner with the kit's maximum RC rules and the
-# fast one with its minimum rules. The stage does the same, since one set of
-# rules for both read hold at the fast corner up to 0.16 ns above sign-off.
+# The router's own extraction read up to 10 % more capacitance on signal
+# nets and less on the clock trunks than sign-off's, and the worst setup
+# slack 0.2 ns low. The stage therefore extracts as sign-off does, with
+# OpenRCX on a DEF of the database, one process per corner.
 proc extract_scenes { } {
-  foreach {rules scenes} [list $::env(POWER_SLOW_RULES) {func_ss shift_ss} $::env(POWER_FAST_RULES) {func_ff shift_ff}] {
-    set spef $::env(POWER_REPORTS)/[lindex $scenes 0].spef
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    foreach scene $scenes {
-      read_spef -corner $scene $spef
+  set folder $::env(POWER_REPORTS)
+  write_def $folder/extract.def
+  set jobs {}
+  foreach {corner rules} [list ss $::env(POWER_SLOW_RULES) tt $::env(POWER_TYPICAL_RULES) ff $::env(POWER_FAST_RULES)] {
+    lappend jobs "HANDOFF_RULES=$rules HANDOFF_SPEF=$folder/$corner.spef openroad -no_init -no_splash -exit\
+                  $::env(FLOW_SCRIPTS)/handoff_spef.tcl > $folder/extract_$corner.log 2>&1 & pids=\"\$pids \$!\";"
+  }
+  set ::env(HANDOFF_DEF)      $folder/extract.def
+  set ::env(HANDOFF_LEFS)     $::env(POWER_LEFS)
+  set ::env(HANDOFF_CUT_OHMS) $::env(POWER_CUT_OHMS)
+  exec sh -c "status=0; [join $jobs { }] for pid in \$pids; do wait \$pid || status=1; done; exit \$status"
+  foreach corner {ss tt ff} {
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $folder/$corner.spef
     }
   }
+  file delete $folder/extract.def
 }
 extract_scenes
 
@@ -124,6 +137,45 @@ proc hold_through { inst } {
   return $result
 }
 
+# Worst slew over every pin of the nets that a cell drives, where the far
+# loads, such as an SRAM's data pins, see the slowest edge
+proc driven_slew { name } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+      set slew [get_property $load slew_max]
+      if { $slew ne "" && $slew ne "INF" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Estimated worst slew of the net that a hold cell's removal leaves: the
+# driver's slew grown with the load of both nets, and at least the slew that
+# the far loads saw through the hold cell
+proc merged_slew { name } {
+  set input  [get_nets -quiet -of_objects [get_pins $name/A]]
+  set output [get_nets -quiet -of_objects [get_pins $name/X]]
+  set driver [get_pins -quiet -of_objects $input -filter "direction==output"]
+  if { $input eq "" || $output eq "" || $driver eq "" } {
+    return 1e3
+  }
+  set scene [sta::cmd_scene]
+  set load_in  [$input capacitance $scene max]
+  set load_out [$output capacitance $scene max]
+  if { $load_in <= 0.0 } {
+    return 1e3
+  }
+  set grown [expr {[driven_slew [plain [file dirname [get_full_name $driver]]]] * ($load_in + $load_out) / $load_in}]
+  return [expr {max($grown, [driven_slew $name])}]
+}
+
 # Least slack over the scenes once the cell's delay is gone, less the
 # scene's margin and the guard band of the trials
 proc bypassed { through } {
@@ -157,9 +209,17 @@ foreach bterm [$block getBTerms] {
 set fixed_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] ||
-       [string match "input*" [$inst getName]] || [string match "output*" [$inst getName]] } {
-    dict set fixed_cells [$inst getName] 1
+  if { [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] } {
+    dict set fixed_cells [$inst getName] register
+    continue
+  }
+  if { [string match "input*" [$inst getName]] || [string match "output*" [$inst getName]] } {
+    dict set fixed_cells [$inst getName] port
+    continue
+  }
+  # A smaller antenna repeater has less gate area on the long net it cures
+  if { [string match "antbuf*" [$inst getName]] || [string match "*__diode_*" [$master getName]] } {
+    dict set fixed_cells [$inst getName] antenna
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -167,26 +227,79 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
-    if { [$net getSigType] eq "CLOCK" || [dict exists $port_nets [$net getName]] } {
-      dict set fixed_cells [$inst getName] 1
+    if { [$net getSigType] eq "CLOCK" } {
+      dict set fixed_cells [$inst getName] clock
+      break
+    }
+    if { [dict exists $port_nets [$net getName]] } {
+      dict set fixed_cells [$inst getName] port
       break
     }
   }
 }
 
+# The reset distribution keeps its masters as the clock trees do, since
+# removal at the fast corner rests on its skew: every cell between a
+# register's output and an asynchronous reset or set pin, the buffers that
+# the reset placement builds included
+set reset_front {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      lappend reset_front [$iterm getNet]
+    }
+  }
+}
+set reset_cells [dict create]
+set reset_seen  [dict create]
+while { [llength $reset_front] > 0 } {
+  set net [lindex $reset_front end]
+  set reset_front [lrange $reset_front 0 end-1]
+  if { [dict exists $reset_seen [$net getName]] } {
+    continue
+  }
+  dict set reset_seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    dict set reset_cells [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial] } {
+        lappend reset_front [$input getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $reset_cells] {
+  if { ![dict exists $fixed_cells $name] } {
+    dict set fixed_cells $name reset
+  }
+}
+puts "eco: [dict size $reset_cells] cells of the reset distribution on [dict size $reset_seen] nets keep their masters"
+
 # Hold cells, by the name that hold repair gives and by delay cell
 set hold_names [dict create]
+set hold_held  [dict create]
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [dict exists $fixed_cells $name] } {
+  if { ![string match "hold*" $name] && ![regexp {__(dlygate|clkdlybuf|dlymetal)} $master] } {
     continue
   }
-  if { [string match "hold*" $name] || [regexp {__(dlygate|clkdlybuf|dlymetal)} $master] } {
+  if { [dict exists $fixed_cells $name] } {
+    dict set hold_held $name [dict get $fixed_cells $name]
+  } else {
     dict set hold_names $name $master
   }
 }
-puts "eco: [dict size $fixed_cells] cells keep their masters, [dict size $hold_names] hold cells"
+puts "eco: [dict size $fixed_cells] cells keep their masters, [dict size $hold_names] hold cells free,\
+      [dict size $hold_held] held by rule"
 
 set original [dict create]
 foreach inst [$block getInsts] {
@@ -200,6 +313,22 @@ foreach inst [$block getInsts] {
 set start [worst_all]
 dict for {scene figures} $start {
   puts [format "eco: start %-8s setup %.3f hold %.3f ns" $scene {*}$figures]
+}
+
+# A measuring run writes the worst endpoints of every scene and ends, for
+# the margins against sign-off's reports of the same layout
+if { [info exists ::env(POWER_MEASURE)] && $::env(POWER_MEASURE) ne "" } {
+  set table [open $::env(POWER_MEASURE) w]
+  puts $table "scene\tkind\tslack_ns\tendpoint"
+  foreach scene $scenes {
+    foreach kind {max min} {
+      foreach end [sta::find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 -scenes $scene] {
+        puts $table [format "%s\t%s\t%.4f\t%s" $scene $kind [expr {[$end slack] * 1e9}] [get_full_name [$end pin]]]
+      }
+    }
+  }
+  close $table
+  exit 0
 }
 
 # Floors that no change may cross: the margins, or the start where that is
@@ -216,51 +345,6 @@ dict for {scene figures} $start {
 }
 set start_slew     [sta::max_slew_check_slack]
 set start_capacity [sta::max_capacitance_check_slack]
-
-# Nets into the SRAMs run long, and nets already near the slew limit have
-# no room, so the cells that drive them keep their masters, and a hold cell
-# on such a net stays
-set crowded [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
-    continue
-  }
-  set macro 0
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set macro 1
-      break
-    }
-  }
-  set slew 0.0
-  if { !$macro } {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]] {
-      set value [get_property $pin slew_max]
-      if { $value ne "" && $value ne "INF" && $value > $slew } {
-        set slew $value
-      }
-    }
-  }
-  if { $macro || $slew > $::env(POWER_CROWDED_SLEW) } {
-    dict set crowded [$net getName] 1
-  }
-}
-set near 0
-foreach inst [$block getInsts] {
-  if { [dict exists $fixed_cells [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [dict exists $crowded [$net getName]] } {
-      dict set fixed_cells [$inst getName] 1
-      dict unset hold_names [$inst getName]
-      incr near
-      break
-    }
-  }
-}
-puts "eco: [dict size $crowded] nets reach an SRAM or a slew over $::env(POWER_CROWDED_SLEW) ns, $near cells on them keep their masters"
 
 set table [open $::env(POWER_REPORTS)/hold_start.tsv w]
 puts $table "cell\tmaster\tscene\tslack_ns\tdelay_ns\tendpoint\tother_hold_cells"
@@ -330,26 +414,13 @@ proc under_floors { } {
       }
     }
   }
-  foreach mode {func shift} {
-    set_mode $mode
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if { [string match "*(VIOLATED)" $line] } {
-        set pin [get_pins -quiet [lindex $line 0]]
-        if { $pin eq "" } {
-          continue
-        }
-        dict set names [plain [file dirname [get_full_name $pin]]] 1
-        set net [get_nets -quiet -of_objects $pin]
-        if { $net ne "" } {
-          dict set names [plain [get_full_name $net]] 1
-        }
-      }
+  foreach pin [limit_violators] {
+    dict set names [plain [file dirname [get_full_name $pin]]] 1
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set names [plain [get_full_name $net]] 1
     }
   }
-  set_mode func
   return $names
 }
 
@@ -516,6 +587,7 @@ proc restore_hold { name } {
 # endpoint or a path, so that their delays do not add up unseen.
 set removed  [dict create]
 set rejected [dict create]
+set slew_kept 0
 for { set round 1 } { $round <= 6 } { incr round } {
   set estimates {}
   foreach name [dict keys $hold_names] {
@@ -527,7 +599,11 @@ for { set round 1 } { $round <= 6 } { incr round } {
     if { $least eq "" } {
       set least 1e3
     }
-    if { $least >= 0.0 } {
+    set slew [merged_slew $name]
+    if { $slew > $slew_limit } {
+      dict set rejected $name [list slew $slew]
+      incr slew_kept
+    } elseif { $least >= 0.0 } {
       lappend estimates [list $name $least $through]
     } else {
       dict set rejected $name [list estimate $least]
@@ -571,7 +647,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
   }
   puts "eco: hold round $round, [llength $batch] tried, [llength $kept] removed"
 }
-puts "eco: [dict size $removed] hold cells removed, [dict size $rejected] kept"
+puts "eco: [dict size $removed] hold cells removed, [dict size $rejected] kept ($slew_kept for the estimated slew of the merged net)"
 
 # A kept cell may take a smaller delay cell of the same width or narrower
 set delay_steps {
@@ -707,8 +783,8 @@ proc smallest_fit { inst } {
   }
   set output [lindex $outputs 0]
   set slack [get_property $output slack_max]
-  set slew  [get_property $output slew_max]
-  if { $slack eq "" || $slack eq "INF" || $slew eq "" } {
+  set slew  [driven_slew $name]
+  if { $slack eq "" || $slack eq "INF" } {
     return ""
   }
   set arrival_out [get_property $output arrival_max]
@@ -742,25 +818,6 @@ proc smallest_fit { inst } {
 proc resize_cell { item } {
   lassign $item name master
   replace_cell [get_cells $name] $master
-}
-
-# Worst slew over every pin of the nets that a cell drives, where the far
-# loads, such as an SRAM's data pins, see the slowest edge
-proc driven_slew { name } {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" } {
-      continue
-    }
-    foreach load [get_pins -quiet -of_objects $net] {
-      set slew [get_property $load slew_max]
-      if { $slew ne "" && $slew ne "INF" && $slew > $worst } {
-        set worst $slew
-      }
-    }
-  }
-  return $worst
 }
 
 # Each resized cell's nets must end under the final slew margin
@@ -827,60 +884,191 @@ foreach name [concat [dict keys $resized] [dict keys $swapped]] {
 }
 puts "eco: [clear_under $changed_insts] nets with li1 under [llength $changed_insts] resized cells lose their wires"
 
-set rerouted [dict create]
-proc route_touched { label } {
-  global block touched_nets rerouted report
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    if { ![dict exists $rerouted $name] } {
-      puts $report "route $name"
-    }
-    dict set rerouted $name 1
+set rerouted     [dict create]
+set router_cells [dict create]
+set taken        [dict create timing 0 slew 0 antenna 0]
+
+proc cell_names { } {
+  global block
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
   }
-  set touched_nets [dict create]
-  set congestion $::env(POWER_REPORTS)/congestion_$label.rpt
-  file delete $congestion
-  global_route -end_incremental -congestion_report_file $congestion
-  set edges  0
-  set tracks 0
-  if { [file exists $congestion] } {
-    set channel [open $congestion]
-    while { [gets $channel line] >= 0 } {
-      if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
-        incr edges
-        incr tracks [expr {$usage - $capacity}]
+  return $names
+}
+
+# The touched nets are routed with the router's metal-only antenna cure,
+# since a repeater that it placed in a freed site would stand where a cell
+# may have to come back. Any cell that a step adds is recorded.
+proc route_step { label } {
+  global router_cells
+  set before [cell_names]
+  route_touched $label $::env(POWER_REPORTS) {*}[eco_route_options]
+  set added 0
+  dict for {name master} [cell_names] {
+    if { ![dict exists $before $name] } {
+      dict set router_cells $name [list $label $master]
+      incr added
+    }
+  }
+  puts "eco: routing $label added $added cells"
+}
+
+# A change taken back: a resized or swapped cell takes its old master, and a
+# removed hold cell comes back where it stood
+proc take_back { name why } {
+  global block resized swapped removed original report taken
+  if { [dict exists $removed $name] } {
+    restore_hold $name
+  } elseif { [dict exists $resized $name] || [dict exists $swapped $name] } {
+    set old [lindex [dict get $original $name] 0]
+    replace_cell [get_cells $name] $old
+    dict unset resized $name
+    dict unset swapped $name
+    puts "eco: $name takes $old again ($why)"
+    puts $report "restore $name $old"
+    foreach iterm [[$block findInst $name] getITerms] {
+      touch [$iterm getNet]
+    }
+  } else {
+    return
+  }
+  dict incr taken $why
+}
+
+# A cell that grows back, or comes back, may stand over li1 that the last
+# route laid beside its smaller self
+proc route_taken_back { names label } {
+  global block
+  set restored {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      lappend restored $inst
+    }
+  }
+  puts "eco: [clear_under $restored] nets with li1 under [llength $restored] restored cells lose their wires"
+  route_step $label
+  cure_antennas $label
+}
+
+# Nets that the antenna check still finds, by its report
+proc antenna_nets { label } {
+  global block rerouted
+  set file  $::env(POWER_REPORTS)/antennas_$label.log
+  set count [check_antennas -report_file $file]
+  if { $count == 0 } {
+    return {}
+  }
+  set nets [dict create]
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*[Nn]et:?\s+(\S+)} $line -> name] && [$block findNet $name] ne "NULL" } {
+      dict set nets $name 1
+    }
+  }
+  close $channel
+  if { [dict size $nets] == 0 } {
+    error "eco: the antenna check counts $count violations and its report names no net"
+  }
+  return [dict keys $nets]
+}
+
+# Nets that a removed hold cell's two nets became
+proc merged_nets { } {
+  global block removed hold_nets
+  set merged [dict create]
+  dict for {name master} $removed {
+    lassign [dict get $hold_nets $name] input output
+    foreach net [list $input $output] {
+      if { [$block findNet $net] ne "NULL" } {
+        dict lappend merged $net $name
       }
     }
-    close $channel
   }
-  puts "eco: global route $label, $edges gcell edges over the adjusted capacity by $tracks tracks"
-  # Antennas are cured with metal only, since a repeater that the router
-  # places in a freed site would stand where a cell may have to come back
+  return $merged
+}
+
+# Antennas that metal bridges can't cure take back the ECO's changes on the
+# net: its driver's old size, whose larger diffusion drains the charge, its
+# loads' old sizes, with more gate area, and a removed hold cell that split
+# it. A net with no change left on it gets a diode, before timing is read.
+set diodes [dict create]
+proc cure_antennas { label } {
+  global block resized swapped diodes router_cells
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set nets [antenna_nets ${label}_$round]
+    puts "eco: antennas after routing $label, round $round: [llength $nets] nets left by the metal-only cure"
+    if { [llength $nets] == 0 } {
+      return
+    }
+    set merged  [merged_nets]
+    set changes [dict create]
+    foreach name $nets {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set cell [[$iterm getInst] getName]
+        if { [dict exists $resized $cell] || [dict exists $swapped $cell] } {
+          dict set changes $cell 1
+        }
+      }
+      if { [dict exists $merged $name] } {
+        foreach cell [dict get $merged $name] {
+          dict set changes $cell 1
+        }
+      }
+    }
+    if { [dict size $changes] == 0 } {
+      break
+    }
+    global_route -start_incremental
+    foreach name [dict keys $changes] {
+      take_back $name antenna
+    }
+    set restored {}
+    foreach name [dict keys $changes] {
+      if { [$block findInst $name] ne "NULL" } {
+        lappend restored [$block findInst $name]
+      }
+    }
+    puts "eco: [clear_under $restored] nets with li1 under [llength $restored] restored cells lose their wires"
+    route_step ${label}_antenna$round
+  }
+  set nets [antenna_nets ${label}_diodes]
+  if { [llength $nets] == 0 } {
+    return
+  }
+  foreach name $nets {
+    puts "eco: antenna on $name is left with no ECO change on it, and takes a diode"
+  }
+  set before [cell_names]
+  eco_diode_repair $::env(POWER_DIODE_CELL)
   detailed_route -output_drc $::env(POWER_REPORTS)/route_drc.rpt -verbose 1 {*}[eco_route_options]
-  puts "eco: detailed route $label, [route_violations $::env(POWER_REPORTS)/route_drc.rpt] violations"
+  dict for {name master} [cell_names] {
+    if { ![dict exists $before $name] } {
+      dict set diodes $name $master
+      dict unset router_cells $name
+    }
+  }
+  puts "eco: [dict size $diodes] diodes in all, after routing $label"
+  set left [antenna_nets ${label}_final]
+  if { [llength $left] > 0 } {
+    error "eco: antennas left on [llength $left] nets after routing $label, first [lindex $left 0]"
+  }
 }
 
 remove_fillers
 source $::env(FLOW_SCRIPTS)/pre_grt_hook.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-route_touched changed
+route_step changed
+cure_antennas changed
 extract_scenes
 
 # -----------------------------------------------------------------------------
 # Timing on the extracted wires
 # -----------------------------------------------------------------------------
 
-# A resized or swapped cell on or beside a path that misses takes its old
-# cell again, and a removed hold cell whose merged net lies on such a path
-# comes back where it stood. The nets are then routed once more.
+# Paths under a floor, and the cells and nets on them
 proc missing_names { } {
   global scenes final_floors
   set names [dict create]
@@ -908,42 +1096,47 @@ proc missing_names { } {
   return [list $count $names]
 }
 
-# Nets that a removed hold cell's two nets became
-proc merged_nets { } {
-  global block removed hold_nets
-  set merged [dict create]
-  dict for {name master} $removed {
-    lassign [dict get $hold_nets $name] input output
-    foreach net [list $input $output] {
-      if { [$block findNet $net] ne "NULL" } {
-        dict lappend merged $net $name
-      }
-    }
-  }
-  return $merged
-}
-
-# Nets that feed a net's driver, up to a depth, since a slower edge there
-# also slows the net
-proc feeding_nets { net depth } {
-  set found {}
-  set front [list $net]
-  for { set level 0 } { $level < $depth } { incr level } {
+# Changes that a net over the slew margin may take back at a level: at 0 its
+# own driver, its changed loads, whose new pins had it routed again, and the
+# hold cells whose removal merged it, and at each level above the drivers and
+# merged hold cells of the nets that feed the drivers of the level below
+proc changes_at { net level merged } {
+  global resized swapped
+  set nets [list $net]
+  for { set step 0 } { $step < $level } { incr step } {
     set next {}
-    foreach current $front {
+    foreach current $nets {
       foreach driver [get_pins -quiet -of_objects $current -filter "direction==output"] {
         foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
           set feed [get_nets -quiet -of_objects $input]
           if { $feed ne "" } {
-            lappend found [plain [get_full_name $feed]]
             lappend next $feed
           }
         }
       }
     }
-    set front $next
+    set nets $next
   }
-  return $found
+  set changes [dict create]
+  foreach current $nets {
+    set pins [get_pins -quiet -of_objects $current -filter "direction==output"]
+    if { $level == 0 } {
+      set pins [get_pins -quiet -of_objects $current]
+    }
+    foreach pin $pins {
+      set cell [plain [file dirname [get_full_name $pin]]]
+      if { [dict exists $resized $cell] || [dict exists $swapped $cell] } {
+        dict set changes $cell 1
+      }
+    }
+    set name [plain [get_full_name $current]]
+    if { [dict exists $merged $name] } {
+      foreach cell [dict get $merged $name] {
+        dict set changes $cell 1
+      }
+    }
+  }
+  return [dict keys $changes]
 }
 
 # On the routed layout every net must end under the final slew margin,
@@ -954,90 +1147,81 @@ foreach mode {func shift} {
 }
 set_mode func
 
-for { set pass 1 } { $pass <= 4 } { incr pass } {
+set slew_levels [dict create]
+for { set pass 1 } { $pass <= 6 } { incr pass } {
   lassign [missing_names] misses names
   set over [dict create]
-  foreach mode {func shift} {
-    set_mode $mode
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if { [string match "*(VIOLATED)" $line] } {
-        if { [dict size $over] < 20 } {
-          puts "eco: $mode over [join $line " "]"
-        }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if { $pin ne "" } {
-          set net [get_nets -quiet -of_objects $pin]
-          dict set over [plain [file dirname [get_full_name $pin]]] 1
-          if { $net ne "" } {
-            dict set over [plain [get_full_name $net]] 1
-            foreach feed [feeding_nets $net 4] {
-              dict set over $feed 1
-            }
-          }
-        }
-      }
+  foreach pin [limit_violators] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set over [plain [get_full_name $net]] $net
     }
   }
-  set_mode func
+  set merged [dict create]
+  dict for {net cells} [merged_nets] {
+    dict set merged [plain $net] $cells
+  }
+
+  # A change on a path under a floor goes back
   set put_back [dict create]
   foreach name [concat [dict keys $resized] [dict keys $swapped]] {
-    if { [cell_on [list $name] $names] || [cell_on [list $name] $over] || [driven_slew $name] > $slew_limit } {
-      dict set put_back $name cell
+    if { [cell_on [list $name] $names] } {
+      dict set put_back $name timing
     }
   }
-  dict for {net cells} [merged_nets] {
-    set driver ""
-    set db_net [$block findNet $net]
-    foreach iterm [$db_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    if { [dict exists $names [plain $net]] || [dict exists $over [plain $net]] ||
-         ($driver ne "" && [driven_slew $driver] > $slew_limit) } {
+  dict for {net cells} $merged {
+    if { [dict exists $names $net] } {
       foreach name $cells {
-        dict set put_back $name hold
+        dict set put_back $name timing
       }
     }
   }
-  puts "eco: routed pass $pass, [dict size $over] names over a slew or capacitance limit"
-  puts "eco: routed pass $pass, $misses paths under a floor, [dict size $put_back] changes to take back"
+
+  # A net over the margin takes back its own driver first, and the level
+  # above only if that did not bring it under
+  dict for {net object} $over {
+    set level [expr {[dict exists $slew_levels $net] ? [dict get $slew_levels $net] : 0}]
+    set found {}
+    while { $level <= 4 && [llength $found] == 0 } {
+      set found [changes_at $object $level $merged]
+      incr level
+    }
+    dict set slew_levels $net $level
+
+    # A net with no change near it was routed again because a resized cell
+    # stood over its li1, and that cell goes back
+    if { [llength $found] == 0 && [dict exists $cleared_under $net] } {
+      set cell [dict get $cleared_under $net]
+      if { [dict exists $resized $cell] || [dict exists $swapped $cell] } {
+        set found [list $cell]
+      }
+    }
+    if { [llength $found] == 0 } {
+      puts "eco: $net is over the slew margin with no change within four levels"
+    }
+    foreach name $found {
+      if { ![dict exists $put_back $name] } {
+        dict set put_back $name slew
+      }
+    }
+  }
+  puts "eco: routed pass $pass, $misses paths under a floor, [dict size $over] nets over the slew or load margin,\
+        [dict size $put_back] changes to take back"
   if { [dict size $put_back] == 0 } {
     break
   }
   global_route -start_incremental
-  dict for {name kind} $put_back {
-    if { $kind eq "hold" } {
-      restore_hold $name
-      continue
-    }
-    set old [lindex [dict get $original $name] 0]
-    replace_cell [get_cells $name] $old
-    dict unset resized $name
-    dict unset swapped $name
-    puts "eco: $name takes $old again"
-    puts $report "restore $name $old"
-    foreach iterm [[$block findInst $name] getITerms] {
-      touch [$iterm getNet]
-    }
+  dict for {name why} $put_back {
+    take_back $name $why
   }
-
-  # A cell that grows back, or comes back, may now stand over li1 that the
-  # first route laid beside its smaller self
-  set restored {}
-  foreach name [dict keys $put_back] {
-    set inst [$block findInst $name]
-    if { $inst ne "NULL" } {
-      lappend restored $inst
-    }
-  }
-  puts "eco: [clear_under $restored] nets with li1 under [llength $restored] restored cells lose their wires"
-  route_touched putback$pass
+  route_taken_back [dict keys $put_back] putback$pass
   extract_scenes
 }
+if { [dict size $put_back] > 0 } {
+  puts "eco: changes were still taken back in the last pass"
+}
+puts "eco: changes taken back, [dict get $taken timing] for timing, [dict get $taken slew] for slew,\
+      [dict get $taken antenna] for antennas"
 
 set finish [worst_all]
 set failing 0
@@ -1057,11 +1241,19 @@ if { $slew_slack < 0.0 || $capacity_slack < min(0.0, $start_capacity) } {
   incr failing
 }
 
-if { [check_antennas] > 0 } {
-  repair_antennas
-  detailed_route -output_drc $::env(POWER_REPORTS)/route_drc.rpt -verbose 1
+# Antennas were cured before each timing read, so none may be left
+set antennas [check_antennas -report_file $::env(POWER_REPORTS)/antennas.log]
+puts "eco: [dict size $diodes] diodes placed, [dict size $router_cells] cells added by routing, $antennas antenna violations left"
+dict for {name figures} $router_cells {
+  puts "eco: routing [lindex $figures 0] added $name ([lindex $figures 1])"
 }
-check_antennas -report_file $::env(POWER_REPORTS)/antennas.log
+if { $antennas > 0 || [dict size $router_cells] > 0 } {
+  incr failing
+}
+if { $::unresolved_violators > 0 } {
+  puts "eco: $::unresolved_violators lines of the timer's slew and load report named no pin or port"
+  incr failing
+}
 
 # The router's last report must be empty, and every pin of a routed net
 # reached
@@ -1083,7 +1275,7 @@ foreach pin [lrange $open 0 19] {
 # -----------------------------------------------------------------------------
 
 set table [open $::env(POWER_REPORTS)/hold_kept.tsv w]
-puts $table "cell\tmaster\treason\tleast_over_margin_ns\tscene\tslack_ns\tdelay_ns\tendpoint"
+puts $table "cell\tmaster\treason\tfigure\tscene\tslack_ns\tdelay_ns\tendpoint"
 foreach name [lsort [dict keys $rejected]] {
   lassign [dict get $rejected $name] reason least
   set inst [$block findInst $name]
@@ -1107,6 +1299,9 @@ foreach name [lsort [dict keys $rejected]] {
   lassign [dict get $through $worst_scene] slack delay endpoint
   puts $table [format "%s\t%s\t%s\t%.4f\t%s\t%.4f\t%.4f\t%s" $name [[$inst getMaster] getName] $reason $least \
                  $worst_scene $slack $delay $endpoint]
+}
+dict for {name rule} $hold_held {
+  puts $table [format "%s\t%s\theld-%s\t-\t-\t-\t-\t-" $name [[[$block findInst $name] getMaster] getName] $rule]
 }
 close $table
 
