@@ -203,7 +203,8 @@ test that does not exist.
        it failed in three of its eight runs on the layout of 612503e, each
        at the step whose drop fell into that flop's setup window. With two
        it passes all eight (runs record of the link-drop runs). The run now
-       covers ports 0 to 3 and ports 0 and 2 dropping at once
+       covers ports 0 to 3, ports 0 and 2 dropping at the same word of a
+       frame, and ports 1 and 3 dropping three words apart
        (``make power-link-drop-timing`` on the power ECO layout).
    * - C1
      - Section 2.4 still gave three write-pointer stages against four in
@@ -214,9 +215,9 @@ test that does not exist.
      - Section 2.4 gives four stages, as the RTL has, and section 7.3 states
        that the third link-down stage drives the read enable without a
        register between.
-     - ``make link-drop-timing`` on every port and on ports 0 and 2 at
-       once, express and preemptable frames, at ss_100C_1v60 and
-       ff_n40C_1v95
+     - ``make link-drop-timing`` on every port, on ports 0 and 2 at once
+       and on ports 1 and 3 at different words of a frame, express and
+       preemptable frames, at ss_100C_1v60 and ff_n40C_1v95
    * - C2
      - If the link-down synchronizer and the gate control ran on the gated
        clock, a link return after the gate closed would never be seen. A

@@ -6,10 +6,10 @@
 Clatskanie-FRER release notes
 ================================
 
-Release 1.3 (sections 13 to 16) follows release 1.2 (sections 9 to 12), which
-replaced release 1.1 (sections 5 to 8), which replaced release 1.0 (sections
-1 to 4). Release 1.3 is not signed off (section 16), so release 1.2 stays the
-signed-off release.
+Release 1.3 (sections 13 to 16 for its first power ECO, 17 to 19 for its
+second) follows release 1.2 (sections 9 to 12), which replaced release 1.1
+(sections 5 to 8), which replaced release 1.0 (sections 1 to 4). Release 1.3
+is not signed off (section 19), so release 1.2 stays the signed-off release.
 
 1 Release 1.0
 =============
@@ -439,7 +439,7 @@ folder rebuilt release 1.1 (ECO-stage DEF b26a084b), release 1.2 (ECO DEF
 
 .. code-block:: text
 
-   frer (release 1.1): still in LVS and DRC when this record was written; every earlier check passed
+   frer (release 1.1): no verdict; the run ended with its session in LVS and DRC, every earlier check passed
    SIGNOFF PASS frer_eco: 30 passed; not applicable: lock, levels, faults, record
    SIGNOFF FAIL frer_power (not signed off): 29 passed; failed: goals; not applicable: lock, levels, faults, record
            fail cell_area_um2: 8.46e+05 (at most 8.4557e+05)
@@ -501,3 +501,65 @@ setup 0.2 ns below sign-off; the padding record's re-implementation settings
 were not built; seven ``scan_out`` bits are unknown after reset on the
 routed netlist; the route-and-check procedure of the power ECO repeats the
 functional ECO's with one option more.
+
+17 Changes in 1.3, second power ECO
+===================================
+
+Commit ca2e97c replaces the first power ECO (c855fd9), whose layout missed
+the cell-area goal by 426 um2 (``runs/power_eco2.rst``):
+
+- The stage extracts its parasitics as sign-off does. The router's own
+  extraction had read the worst setup path 0.196 ns below sign-off, and the
+  margins are now measured over the 1,000 worst endpoints of every view
+  (``make power-margins``): setup 0.04 ns, hold 0.02 ns at ss_100C_1v60 and
+  0.01 ns at tt_025C_1v80 and ff_n40C_1v95. Both modes are timed at all
+  three corners.
+- No cell is added after the last timing read. Antennas are checked after
+  every route; a net that metal bridges can't cure takes back the ECO's own
+  changes on it, and a net with none left gets diodes alone, before timing
+  is read. The first ECO's late repair had added 238 cells (2,544 um2).
+- The reset distribution and the antenna cells keep their masters, as the
+  clock trees do.
+- After routing, a net over the slew margin takes back its own change
+  first. The rule that held every cell on 1,463 crowded nets is replaced by
+  the stage's estimate of each net's slew after the change.
+- The route step and limit report are shared with the functional ECO, whose
+  DEF is unchanged (06d758f4).
+- ``make power-frozen-check`` holds the frozen table's counts to the DEFs.
+- The link-drop check adds ports 1 and 3, whose links fall three words apart
+  in the cut frame.
+
+18 Sign-off of 1.3, second power ECO
+====================================
+
+``make signoff`` in a fresh clone of commit ca2e97c
+(``runs/signoff_release13b.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS frer_eco: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS frer_power: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS frer: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS frer_power: 32 passed; not applicable: levels, faults   (--release)
+
+The power ECO layout has a cell area of 844,103 um2 (goal at most 845,574),
+power of 160.98 mW (at most 161.26) and 646 hold cells (at most 757). Worst
+setup is +0.188 ns (func, ss_100C_1v60) and worst hold +0.028 ns (func,
+ff_n40C_1v95). The hold cell count, frozen table, scan shift, four-state
+reset, link-drop (24 of 24) and hand-off (14 of 14) checks pass.
+
+19 Open items of 1.3
+====================
+
+The project's clock report reads the core tree's insertion delay at
+ss_100C_1v60 as 3.505 ns against 3.5 ns on the second power ECO's layout
+(``power_core_tree_insertion``). Release 1.3 is therefore not signed off,
+and release 1.2 stays the signed-off release. ``buffer_pressure_several_ports``
+stays open as in 1.2. The first ECO's cell-area row is closed.
+
+Known weaknesses: hold at ff_n40C_1v95 is down to +0.028 ns by the measured
+margins; the merged-net slew estimate keeps 98 hold cells that may not need
+it; the frozen table lists removed cells only and counts the resized ones;
+the padding record's re-implementation settings were not built; seven
+``scan_out`` bits are unknown after reset on the routed netlist.
+

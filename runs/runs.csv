@@ -53,3 +53,12 @@ signoff_release13,c855fd9 from a fresh clone,signoff,0.442,0.0,0.056,,0,846000,m
 power_link_drop13,c855fd9 from a fresh clone,netlist timing run,,,,,,,make power-link-drop-timing; 20 of 20 runs pass (ports 0 to 3 and ports 0 and 2 at once; both kinds; both corners); 2137 s with the corners side by side
 power_handoff13,layout of the c855fd9 clone,handoff,,,,,,,make handoff-compare handoff-figures on the power ECO database; 14 of 14 views; models within 11.1 ps at ss_100C_1v60; 2142 s
 ci19,c855fd9 from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside the release build; 10 passed 0 failed; about 16 min
+power_trace23,release 1.2 layout,timing trace,0.213,,,,,,worst func ss setup path with the stage's own extraction +0.213 ns against +0.409 ns with sign-off's SPEF (+0.410 at sign-off)
+power_margins23,release 1.2 layout,measure,0.4086,,0.1285,,,,make power-margins; stage over sign-off at most 0.036 ns setup and 0.012/0.008/0.006 ns hold (ss/tt/ff) on the 1000 worst endpoints per view
+power_trial23_1,working copy,power ECO stage,,,,,,,failed: final slew check -0.017 ns on a net with no change within four levels; 483 antenna take-backs (204 antenna buffers); 44 diodes
+power_trial23_2,working copy,power ECO stage,,,,,,,failed: final slew check -0.030 ns on net3429 whose load was resized; 87 antenna take-backs; 1 diode
+power_trial23_3,ca2e97c working copy,power ECO stage,0.186,,0.030,0,0,844103,passed; 837 hold cells out; 8855 resized; 61 slew and 87 antenna take-backs; 1 diode; DEF md5 7033f6f9
+release13b,ca2e97c from a fresh clone,signoff,0.188,,0.028,0,0,844103,make signoff: frer_eco PASS 31; frer_power PASS 31; frer PASS 30; --release frer_power PASS 32; clock report MISS core tree 3.505 ns at ss
+power_link_drop13b,ca2e97c from a fresh clone,netlist timing run,,,,,,,make power-link-drop-timing; 24 of 24 runs pass (ports 0 to 3; ports 0 and 2; ports 1 and 3 lag -3; both kinds; both corners)
+power_handoff13b,layout of the ca2e97c clone,handoff,,,,,,,make -o eco handoff-compare handoff-figures; 14 of 14 views; models within 11.1 ps at ss_100C_1v60
+ci20,ca2e97c from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside the release build; 10 passed 0 failed; 14 min
