@@ -11,18 +11,22 @@ um, with ten SRAMs inside. Its pins, registers and cycle behaviour are given
 in Clatskanie-FRER interfaces, and its resets and clock stop in the
 Clatskanie-FRER reset and clock-stop note. The figures below are from the
 ECO layout of release 1.2 (built from commit 3ce169d), measured by
-``make eco-handoff``, where they changed from release 1.1 (clock latencies and
-scan chains), and otherwise from the layout of release 1.1 (commit 34ab87d),
-measured by ``make handoff-figures``,
+``make eco-handoff``, where they changed from release 1.1 (clock latencies,
+scan chains and power), and otherwise from the layout of release 1.1 (commit
+34ab87d), measured by ``make handoff-figures``,
 ``make clock-report`` and the sign-off run recorded in ``runs/signoff.csv``.
 
-Release 1.3 (power ECO layout of commit c855fd9) is not signed off, since
-its cell area misses the ECO's goal, so these notes describe release 1.2.
-Its ports, pins, outline, trees and scan chains are those of release 1.2.
-Its clock latencies lie within 0.02 ns of the table in section 2 (core_clk
-2.737 to 3.472 ns at ss_100C_1v60), its models agree with the block within
-11.1 ps, and it takes 161.02 mW at the workload (``make power-handoff`` on
-the release run's layout, ``runs/signoff_release13.rst``).
+Release 1.3, the second power ECO layout of commit ca2e97c (DEF md5
+7033f6f9), passed all three sign-off configurations in the release run of
+that commit but is not signed off. The project's clock report reads its core
+tree's insertion delay at ss_100C_1v60 as 3.505 ns against at most 3.5 ns,
+with 0.462 ns of skew, so these notes describe release 1.2. Its ports, pins,
+outline, trees and scan chains are those of release 1.2. Its core tree reads
+1.349 ns with 0.196 ns of skew at ff_n40C_1v95, and its receive trees 1.601
+to 2.052 ns with at most 0.114 ns of skew at ss_100C_1v60. Its models agree
+with the block within 11.1 ps (ss), 6.0 ps (tt) and 2.7 ps (ff), and it takes
+160.98 mW at the workload (release run of ca2e97c, with
+``make handoff-compare`` on its layout).
 
 1 Views
 =======
@@ -198,8 +202,9 @@ Ports are specified with a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
 The supplies are ``VDD`` and ``VSS``, which also feed the SRAMs (their
 ``vccd1`` and ``vssd1``). The grid inside the block uses met1 rails, met4
 vertical straps and met5 horizontal straps, and the parent connects on the
-met5 straps. At the workload the block takes 161.02 mW at tt_025C_1v80,
-77.69 mW of it in the SRAMs and 29.73 mW in the clock trees. Its static IR drop is 0.022 % of the
+met5 straps. At the workload the block takes 161.54 mW at tt_025C_1v80,
+77.69 mW of it in the SRAMs and 29.90 mW in the clock trees (release 1.2 in
+the release run of ca2e97c). Its static IR drop is 0.022 % of the
 supply with ideal sources at its met5 pins, so 2.978 % of the 3 % budget
 is left to the parent's grid above the block.
 

@@ -314,9 +314,15 @@ frame count and m the fragment count, both 0 to 3.
        ``0xE6``, ``0x4C``, ``0x7F`` or ``0xB3`` for m = 0 to 3.
    * - Verify or respond
      - 7 x ``0x55``, then SMD-V ``0x07`` or SMD-R ``0x19``. Ignored and not
-       counted.
+       counted, also when ``rxN_err`` marks it bad or its check word is
+       wrong.
    * - Anything else
      - Ignored and counted as one error.
+
+The kind is read from bytes 0 to 7 even when ``rxN_err`` marks the mPacket
+bad, so a bad start fragment aborts the open frame and then its own. A format
+error word among those bytes puts the mPacket under anything else, which
+leaves the open frame open.
 
 Data bytes follow the preamble. The last 4 bytes of each mPacket are its
 check word, sent least significant byte first.
@@ -333,7 +339,8 @@ the bytes received so far, XOR ``0x0000FFFF``. A fragment whose check word is a
 good FCS closes its frame, and one whose check word is a good mCRC leaves it
 open. The receiver keeps one running CRC for the express frame and one for the
 open preemptable frame, which survives any express frames between its
-fragments.
+fragments. An mPacket with fewer than 4 bytes after its first 8 has no check
+word and counts as a bad check word.
 
 2.4 Fragment rules
 ------------------
@@ -381,9 +388,15 @@ at 60 to 1532 bytes. The receive counters of each port count as follows.
      - ``RX_DROPS(N)``, when its last word arrives
    * - Verify or respond mPacket
      - not counted
-   * - Open frame discarded by a link loss, or mPacket ignored while the port
-       rejoins
+   * - Open frame discarded by a link loss (section 6.2) and not yet counted
+       as too long, or mPacket ignored while the port rejoins
      - not counted
+
+A frame longer than 1536 bytes is counted in ``RX_DROPS(N)`` once its 1536th
+byte and the 4 bytes after it in its mPacket have been received, and the rest
+of it is discarded. A link loss 12 or more receive edges later leaves it
+counted, and an error that ends it also counts in ``RX_ERRORS(N)``. A frame
+shorter than 64 bytes that ends in an error counts only in ``RX_ERRORS(N)``.
 
 A frame is only ever forwarded once it is stored whole with a good FCS, so a
 dropped or aborted frame never reaches the output.
@@ -409,8 +422,15 @@ idle word, is therefore received, and the port's next whole frame with it.
 ==================
 
 The block asks the classifier once for each frame that reaches 16 bytes,
-with or without an R-tag, as soon as those bytes have reached the core. A
-shorter frame gets no lookup and is dropped for its size.
+with or without an R-tag. A shorter frame gets no lookup and is dropped for
+its size. ``lkup_valid`` for the frame rises within 24 core cycles (307.2 ns)
+after the frame's 16th byte and the 4 bytes after it in its mPacket (or the
+mPacket's end) have been sampled at the pins. The front end writes the word
+that holds bytes 8 to 15 into the receive FIFO 3 receive edges later (48 ns),
+the lane reads it at most 5 core cycles after that and registers the request
+in the next cycle, and the round robin over the ports issues the request
+within 4 more cycles, 176 ns in all. The bound leaves the rest for a request
+register still held by the previous frame.
 
 A request is one core cycle n with ``lkup_valid`` high. In that cycle
 ``lkup_da`` holds the destination address with byte 0 of the frame in bits
@@ -445,8 +465,11 @@ and ``out_ready`` are both 1. While ``out_valid`` is 1 and ``out_ready`` is 0,
 their values. ``out_ready`` may be low for any number of cycles, in any word
 of a frame. ``out_valid`` can be low between any two words, inside a frame as
 well as between frames, and the receiver must not depend on gaps or on their
-absence. With ``out_ready`` held high the block gives one word per cycle
-within a frame, and the output can carry the full offered load.
+absence. With ``out_ready`` held high from 16 cycles before a frame's first
+word is transferred until its last, the block gives one word per cycle within
+that frame, and the output can carry the full offered load. An idle cycle
+inside a frame needs ``out_ready`` low at least 7 cycles before it
+(specification, section 6).
 
 4.2 Frame format
 ----------------
@@ -509,6 +532,13 @@ to 6 cycles after the edge that first samples ``reg_req`` low. A master must
 wait on ``reg_ack`` and not on a cycle count. A read returns the register's
 value in the core cycle in which the access is performed, and a write takes
 effect in that cycle.
+
+A read whose request is first sampled 30 or more core cycles (384 ns) after
+an mPacket's last word at the pins sees that mPacket counted. The receive
+counters take an mPacket's events at most 214.4 ns after its last word at the
+pins, in the slowest case of section 6.2, and the access is performed at
+least 52.8 ns (one management and one core cycle) after the edge that first
+samples ``reg_req``.
 
 5.2 Register map
 ----------------
@@ -582,9 +612,11 @@ ignored on a write. Counters are 32 bits and wrap. The registers are reset by
        case, or two in it with one in the own-long-frame case (up to 3
        frames, the last key frame waits 608 words), two or more ports in the
        express-wait case with express frames of about 95 words or more
-       ahead of the waiting frame (about 5 frames with two ports and
+       ahead of the waiting frame (up to 12 frames with two ports and
        160-word express frames, at most 8, 33 and 76 with two, three and
-       four ports and 192-word express frames), five
+       four ports and 192-word express frames), two ports in the page-waste
+       case whose P is passed over behind F (at most 8, as in the
+       express-wait case with 192-word express frames), five
        other mixes of three ports with a long frame waiting on each (up to 3
        frames, 16 descriptors in use) and four ports in any mix (up to 8
        frames).
@@ -686,11 +718,28 @@ least one core period, and flushes:
    cycles, clears the read pointer, and stops its clock.
 
 Frames of port N that were already complete stay in the buffer and are sent
-in their turn. The other ports, the lookup, the output and the register port
-carry on. ``LINK_STATUS`` bits N and 4+N fall, and the counters keep their
-values. When ``link_up[N]`` rises the lane restarts its clock and becomes
-ready 5 cycles after it sees the link up, and the port rejoins as in section
-2.6.
+in their turn. An mPacket whose last word is followed by 12 rising edges of
+``rxN_clk`` before ``link_up[N]`` falls is received and counted in full, and
+one that ends later may be discarded without being counted. An error found
+at the SMD (unknown SMD, wrong frame or fragment count, continuation without
+an open frame, start fragment while a frame is open) is counted once 12 edges
+have followed that SMD, even if the link loss then cuts the mPacket. A bad
+mPacket or a bad check word is found only at the mPacket's end.
+
+The slowest case is a frame of 16 to 23 stored bytes, whose last word waits
+for its lookup grant. Its second word is written into the FIFO at most 3
+receive edges after the mPacket's last word, and the lane takes the last word
+at most 11 core cycles after that write. The lane goes on taking words up to
+the second core edge after ``link_up[N]`` falls, so the drop may come 163.2
+ns after the mPacket's last word, which 11 receive periods (176 ns) cover,
+and 12 leave one receive period of margin.
+
+The other ports, the lookup, the output and the register port carry on.
+``LINK_STATUS`` bit N falls when the lane sees the drop, at the second or
+third rising edge of ``core_clk`` after ``link_up[N]`` falls, and bit 4+N one
+core cycle later. The counters keep their values. When ``link_up[N]`` rises
+the lane restarts its clock and becomes ready 5 cycles after it sees the link
+up, and the port rejoins as in section 2.6.
 
 6.3 Each reset at each port
 ---------------------------

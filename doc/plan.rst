@@ -12,7 +12,8 @@ from four gigabit ring ports, checks and reassembles their fragments, stores
 whole frames and forwards each stream once, in order, on one 64-bit output.
 Each port delivers 16-bit PCS data on a 62.5 MHz receive clock of its own,
 and the core runs at 78.125 MHz. The block is one flat level, ``frer``, in
-sky130hd, with ten SRAM macros and about 37,000 standard cells. Its pins,
+sky130hd, with ten SRAM macros and 55,264 standard cells after synthesis
+(release run of commit ca2e97c), against the 37,000 planned. Its pins,
 registers and cycle behaviour are given in Clatskanie-FRER interfaces.
 
 
@@ -512,6 +513,16 @@ rest of the frame up, which builds each output word from two stored words. It
 writes the 8-entry output FIFO, whose head register drives the output pins, so
 ``out_ready`` moves only the FIFO head. The word format, the byte count and
 the frame delimiters are given in Clatskanie-FRER interfaces, section 4.
+
+A read is issued only while fewer than 8 words are in flight from the SRAM,
+held for realignment, in the output FIFO or at its head. A word read in cycle
+c is captured in cycle c + 4, so an idle output cycle x inside a frame needs a
+read held back in cycle x - 6, with 8 words in that cycle. That needs 7 or
+more words and no transfer in cycle x - 7. With ``out_ready`` high in cycle
+x - 7, no transfer means an empty head, at most one word in the FIFO and at
+most 5 in flight, 6 in all, so ``out_ready`` was low in cycle x - 7. A frame
+whose first word is transferred in cycle f therefore has no idle cycle while
+``out_ready`` is high from cycle f - 6 to its last word.
 
 
 7 Clocks and resets
@@ -1263,7 +1274,13 @@ model, whose worst timing put 549 words ahead of it, lost 2. Two ports in the pa
 words ahead of the second F, about 465 cycles with the lag of the rank and
 the reader's idle cycles, because the ranking of section 5.2 ends the current
 turn. A whole current turn of short frames, as the earlier rule allowed,
-could make it about 500 cycles.
+could make it about 500 cycles. These 416 words bound the wait of F alone.
+When P's final fragment follows F, as in section 11.6, and P is eligible
+before F leaves, P does not fit in F's turn and is passed over. It then
+starts the port's next turn and fills its quantum, so the 69-byte frames
+behind it wait for the turn after, and P and those frames can take all 16
+descriptors. P is then W of the express-wait case with an E of 192 words
+(below), and two such ports lose at most 4 frames each, 8 in all (by hand).
 
 The same 608 words stand ahead of the last key frame when two ports are in
 the page-waste case and one in the own-long-frame case. F survives 479 cycles
@@ -1293,7 +1310,8 @@ its W, 800, 1184 and 1568 words for two, three and four ports. A port loses
 one 64-byte frame per 52.5 cycles beyond the 613, so each port loses at most
 4, 11 and 19 frames and the set at most 8, 33 and 76 (by hand).
 
-With the other ports sending maximum frames and a 64-byte E, the model holds
+With the other ports sending maximum frames and a 64-byte E, the model, whose
+page-waste ports send P's final fragment after the 69-byte frames, holds
 every set of two ports in these cases, and of three ports the sets of page
 waste with express wait twice, own long frame with express wait twice, and
 express wait three times. Their fullest ports reach 62 pages (two ports in
@@ -1333,6 +1351,11 @@ neither settles it.
      - 736 to 928 words ahead of the last W with E of 160 words, 800 to
        1568 words with E of 192 words (by hand)
      - None
+   * - Two in the page-waste case, with P passed over behind F
+     - Up to 4 on each port, 8 in all (by hand, as the express-wait case with
+       E of 192 words)
+     - 800 words ahead of the last P (by hand), 16 descriptors
+     - Open, the 69-byte frames behind P are express and could leave first
    * - Three: page waste twice, express wait
      - Up to 1, on the express-wait port
      - 16 descriptors
@@ -1445,7 +1468,7 @@ of two, so that the Gray pointer changes one bit at its wrap as at the other
 steps. The depth does not change throughput. The front end writes a word at
 most once per 4 receive clocks (64 ns), with two writes closer together only at
 a frame's end. In the write side's view an entry stays in use for at most
-about 163 ns:
+about 176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1453,8 +1476,8 @@ about 163 ns:
 
    * - Step
      - ns
-   * - Write pointer through three core stages
-     - 51.2
+   * - Write pointer through four core stages
+     - 64.0
    * - Lane holding the word for a lookup grant, up to 4 cycles
      - 51.2
    * - Read
@@ -1462,9 +1485,9 @@ about 163 ns:
    * - Read pointer through two receive stages
      - 48.0
    * - Total
-     - 163.2
+     - 176.0
 
-That is 2.6 write intervals, so at most 3 entries are in use, and even a
+That is 2.75 write intervals, so at most 3 entries are in use, and even a
 depth of 4 does not fill. The depth is therefore chosen for area alone, by
 trial synthesis at 4, 8 and 16 before the outline is fixed, as the depth that
 brings the cell count nearest 37,000. The trial gave 54,581 cells at depth 4,

@@ -84,6 +84,7 @@ views only, so paths through them and their power are estimates.
 | Power: hold cells, other delay cells, buffers and inverters, other gates | none | 0.180, 0.027, 6.431, 1.988 mW | 0.192, 0.031, 6.456, 1.996 mW | 0.311, 0.033, 6.811, 2.032 mW | `make power-groups` on the release run, ca2e97c | closed |
 | Hold cells (`make power-hold-cells`) | at most 757 (goal) | 646 | 743 | 1,483 | Release run, ca2e97c | closed |
 | Cell area | at most 845,574 um2 (goal) | 844,103 um2 | 846,000 um2 | 869,491 um2 | Release run, ca2e97c | closed |
+| Standard cells after synthesis | about 37,000 (planned) | 55,264 | 55,264 | 55,264 | Release run, ca2e97c | missed |
 | Placed cells, utilization | at most 111,000 logic cells (`size`) | 81,116, 49.26 % | 81,450, 49.29 % | 81,952, 49.61 % | Release run, ca2e97c | closed |
 | Cells removed, resized, added, moved | within the frozen table | 837, 8,855, 0, 0 | 740, 8,396, 228, 0 |  | Release run, ca2e97c | closed |
 | Nets rerouted | none | 18,773 | 17,645 |  | Stage log, ca2e97c | closed |
@@ -151,6 +152,9 @@ Open, in `signoff/pending`:
 
 Other deviations and weaknesses:
 
+- The synthesized netlist has 55,264 standard cells against the 37,000
+  planned. The receive FIFO depth, the block's one sizing parameter, is
+  already at its smallest (specification, section 12.1).
 - The saving is small against the block: 161.54 to 160.98 mW (0.56 mW, 0.3 %) and 869,491 to 844,103 um2 of cell area (2.9 %). SRAMs, registers
   and clock trees take about 152 mW, which the ECO keeps.
 - Hold slack at ff_n40C_1v95 is now +0.028 (func) and +0.030 (shift) ns at sign-off (release 1.2:
