@@ -102,17 +102,24 @@ scan-flush: place
 # must keep both drops among the body words of the marked mPacket, and the
 # testbench rejects any other. The first port drops at word 2 of an express
 # frame and at word 9 of a preemptable one, so lags from -4 to 1 fit both.
+# LINK_DROP_AT=last moves the drop to the write of the cut frame's last FIFO
+# word, which the testbench places at write pointer LINK_DROP_POINTER (0 to
+# 3) by the frame's length. link-drop-timing ends with these runs, given as
+# PORT:POINTER in the list of each corner further down.
 LINK_DROP_DIR        ?= $(BUILD)/link_drop
 LINK_DROP_CORNERS    ?= ss_100C_1v60 ff_n40C_1v95
 LINK_DROP_PORTS      ?= 0 1 2 3
 LINK_DROP_KINDS      ?= express preemptable
 LINK_DROP_PAIRS      ?= 0:2 1:3:-3
 LINK_DROP_PAIR_KINDS ?= $(LINK_DROP_KINDS)
+LINK_DROP_LAST_KINDS ?= express
 LINK_DROP_CORNER     ?= ss_100C_1v60
 LINK_DROP_PORT       ?= 0
 LINK_DROP_PORT2      ?=
 LINK_DROP_LAG        ?=
 LINK_DROP_KIND       ?= express
+LINK_DROP_AT         ?=
+LINK_DROP_POINTER    ?=
 LINK_DROP_DEF        ?= $(FLOW_BUILD)/eco/frer.def
 LINK_DROP_NETLIST    ?= $(FLOW_BUILD)/eco/frer.v
 LINK_DROP_SPEF       ?= $(BUILD)/signoff/frer/parasitics/$(LINK_DROP_CORNER).spef
@@ -121,9 +128,10 @@ LINK_DROP_THREADS    ?= 4
 LINK_DROP_CELL_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(LINK_DROP_CORNER).lib
 LINK_DROP_SDF_DIR     = $(LINK_DROP_DIR)/$(LINK_DROP_CORNER)
 LINK_DROP_PAIR_PORTS  = $(foreach pair,$(LINK_DROP_PAIRS),$(wordlist 1,2,$(subst :, ,$(pair))))
-LINK_DROP_SDF_PORTS   = $(sort $(LINK_DROP_PORTS) $(LINK_DROP_PAIR_PORTS) $(LINK_DROP_PORT) $(LINK_DROP_PORT2))
-LINK_DROP_RUN_PORTS   = $(if $(LINK_DROP_PORT2),ports $(LINK_DROP_PORT) and $(LINK_DROP_PORT2),port $(LINK_DROP_PORT))$(if $(LINK_DROP_LAG), lag $(LINK_DROP_LAG))
-LINK_DROP_RUN_FOLDER  = $(if $(LINK_DROP_PORT2),ports$(LINK_DROP_PORT)_$(LINK_DROP_PORT2),port$(LINK_DROP_PORT))$(if $(LINK_DROP_LAG),_lag$(LINK_DROP_LAG))
+LINK_DROP_LAST_PORTS  = $(foreach step,$(LINK_DROP_LAST_$(LINK_DROP_CORNER)),$(firstword $(subst :, ,$(step))))
+LINK_DROP_SDF_PORTS   = $(sort $(LINK_DROP_PORTS) $(LINK_DROP_PAIR_PORTS) $(LINK_DROP_LAST_PORTS) $(LINK_DROP_PORT) $(LINK_DROP_PORT2))
+LINK_DROP_RUN_PORTS   = $(if $(LINK_DROP_PORT2),ports $(LINK_DROP_PORT) and $(LINK_DROP_PORT2),port $(LINK_DROP_PORT))$(if $(LINK_DROP_LAG), lag $(LINK_DROP_LAG))$(if $(LINK_DROP_AT), $(LINK_DROP_AT) word$(if $(LINK_DROP_POINTER), pointer $(LINK_DROP_POINTER)))
+LINK_DROP_RUN_FOLDER  = $(if $(LINK_DROP_PORT2),ports$(LINK_DROP_PORT)_$(LINK_DROP_PORT2),port$(LINK_DROP_PORT))$(if $(LINK_DROP_LAG),_lag$(LINK_DROP_LAG))$(if $(LINK_DROP_AT),_$(LINK_DROP_AT)$(LINK_DROP_POINTER))
 LINK_DROP_RUN_DIR     = $(LINK_DROP_SDF_DIR)/$(LINK_DROP_RUN_FOLDER)_$(LINK_DROP_KIND)
 LINK_DROP_RUN_NAME    = $(LINK_DROP_CORNER) $(LINK_DROP_RUN_PORTS) $(LINK_DROP_KIND)
 
@@ -131,6 +139,16 @@ LINK_DROP_RUN_NAME    = $(LINK_DROP_CORNER) $(LINK_DROP_RUN_PORTS) $(LINK_DROP_K
 LINK_DROP_DELAYS_ss_100C_1v60 = max
 LINK_DROP_DELAYS_ff_n40C_1v95 = min
 LINK_DROP_DELAYS = $(LINK_DROP_DELAYS_$(LINK_DROP_CORNER))
+
+# Last-word runs. A reset that reaches the pointer before the write flag
+# lands the word at the cleared pointer, or at a half-cleared one. Only from
+# pointer 1, and from 3 (where all three bits change) with bit 0 cleared
+# first, is that the entry of the word before, which the lane has not read
+# yet. Every port has its own reset tree, so these two run on every port.
+# From pointers 0 and 2 the word can only land in its own entry or in one
+# read long before, so each runs on one port per corner.
+LINK_DROP_LAST_ss_100C_1v60 ?= 0:0 0:1 0:3 1:1 1:2 1:3 2:1 2:3 3:1 3:3
+LINK_DROP_LAST_ff_n40C_1v95 ?= 0:1 0:3 1:1 1:3 2:0 2:1 2:3 3:1 3:2 3:3
 
 .PHONY: link-drop-timing link-drop-sdf link-drop-run
 link-drop-timing:
@@ -163,6 +181,12 @@ link-drop-timing:
 	    done; \
 	  done; \
 	done; \
+	$(foreach corner,$(LINK_DROP_CORNERS),for step in $(LINK_DROP_LAST_$(corner)); do \
+	  for kind in $(LINK_DROP_LAST_KINDS); do \
+	    drop_run $(corner) "port $${step%%:*} last word pointer $${step#*:} $$kind" \
+	      LINK_DROP_PORT=$${step%%:*} LINK_DROP_AT=last LINK_DROP_POINTER=$${step#*:} LINK_DROP_KIND=$$kind; \
+	  done; \
+	done;) \
 	echo "link-drop-timing: $$pass passed, $$fail failed"; \
 	echo "link-drop-timing: $$(( $$(date +%s) - start )) s in all"; \
 	test $$fail -eq 0 && test $$pass -gt 0
@@ -202,7 +226,7 @@ link-drop-run:
 	  -sdf $(LINK_DROP_DELAYS):link_drop_tb.dut=$(LINK_DROP_SDF_DIR)/frer.sdf \
 	  -tchk_xgen -tchk_report $(LINK_DROP_RUN_DIR)/violations.tsv \
 	  +port=$(LINK_DROP_PORT)$(if $(LINK_DROP_PORT2), +port2=$(LINK_DROP_PORT2))$(if $(LINK_DROP_LAG), +frame_lag=$(LINK_DROP_LAG)) \
-	  +kind=$(LINK_DROP_KIND) \
+	  +kind=$(LINK_DROP_KIND)$(if $(LINK_DROP_AT), +at=$(LINK_DROP_AT))$(if $(LINK_DROP_POINTER), +pointer=$(LINK_DROP_POINTER)) \
 	  +margin_ps=$(LINK_DROP_MARGIN_PS) \
 	  > $(LINK_DROP_RUN_DIR)/run.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -218,3 +242,28 @@ link-drop-run:
 	violations=$$(sed -n "s/^timing-check violations: //p" $(LINK_DROP_RUN_DIR)/violations.txt); \
 	echo "link-drop-run $(LINK_DROP_RUN_NAME): $$verdict, $${counts:-no summary}, $${violations:-unknown} violations, $$seconds s"; \
 	test $$status -eq 0
+
+# -----------------------------------------------------------------------------
+# Receive FIFO storage across a link drop
+# -----------------------------------------------------------------------------
+
+# The FIFO runs alone. The sources may come from a patched copy, given by
+# FIFO_DROP_SOURCE or file by file.
+FIFO_DROP_DIR    ?= $(BUILD)/fifo_drop
+FIFO_DROP_SOURCE ?= .
+FIFO_DROP_RTL    ?= $(addprefix $(FIFO_DROP_SOURCE)/rtl/,frer_pkg.sv sync_bit.sv rx_fifo.sv)
+FIFO_DROP_TB     ?= $(FIFO_DROP_SOURCE)/tb/rx_fifo_drop_tb.sv
+
+.PHONY: fifo-drop
+fifo-drop:
+	@mkdir -p $(FIFO_DROP_DIR)
+	@for file in $(FIFO_DROP_RTL) $(FIFO_DROP_TB); do \
+	  test -f $$file || { echo "fifo-drop: FAIL, no $$file"; exit 1; }; done
+	@printf '%s\n' $(abspath $(FIFO_DROP_RTL) $(FIFO_DROP_TB)) > $(FIFO_DROP_DIR)/files.f
+	@start=$$(date +%s); \
+	$(CHECK_SIM) sim -f $(FIFO_DROP_DIR)/files.f --top rx_fifo_drop_tb --seed 1 \
+	  > $(FIFO_DROP_DIR)/run.log 2>&1; status=$$?; \
+	grep "^case pointer\|^FIFO DROP" $(FIFO_DROP_DIR)/run.log; \
+	last=$$(grep "^FIFO DROP" $(FIFO_DROP_DIR)/run.log | tail -n 1); \
+	echo "fifo-drop: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && test "$${last%%:*}" = "FIFO DROP PASS"
