@@ -53,6 +53,10 @@ module link_drop_tb;
   // +frame_lag=N its cut frame starts N body words (4N receive cycles) after
   // the first port's, or before it for a negative N, so the two links fall
   // at different words of the frame and different write pointers.
+  // +at=last steps the drop across the write of the cut frame's last FIFO
+  // word instead, on one port. The cut frame then grows by whole words so
+  // that this word is written at write pointer +pointer=P (0 to 3), and it
+  // may be delivered whole or discarded, but never damaged.
   localparam int LANES = 2;
 
   int    port        = 0;
@@ -65,13 +69,20 @@ module link_drop_tb;
   bit    lagged      = 1'b0;
   string lag_text    = "";
   int    frame_lag   = 0;
+  string drop_at     = "body";
+  bit    at_last     = 1'b0;
+  bit    pointer_set = 1'b0;
+  int    end_pointer = -1;
 
   initial begin
     void'($value$plusargs("port=%d", port));
     pair = $value$plusargs("port2=%d", second_port);
     lagged = $value$plusargs("frame_lag=%s", lag_text);
     void'($value$plusargs("kind=%s", kind));
+    void'($value$plusargs("at=%s", drop_at));
+    pointer_set = $value$plusargs("pointer=%d", end_pointer);
     preemptable = (kind == "preemptable");
+    at_last     = (drop_at == "last");
     lanes       = pair ? 2 : 1;
     lane_port   = '{port, pair ? second_port : port};
   end
@@ -271,6 +282,28 @@ module link_drop_tb;
     dut.\g_port[3].u_rx_fifo.wr_bin[0]$_DFFE_PP0P_ .Q
   };
 
+  // The front end's write flag takes the same reset. A drop that clears the
+  // pointer before the last word's write edge and the flag only after it
+  // writes that word at the cleared pointer, so last-word runs time it too.
+  wire [3:0] flag_clocks = {
+    dut.\g_port[3].u_rx_frontend.fifo_wr$_DFF_PP0_ .CLK,
+    dut.\g_port[2].u_rx_frontend.fifo_wr$_DFF_PP0_ .CLK,
+    dut.\g_port[1].u_rx_frontend.fifo_wr$_DFF_PP0_ .CLK,
+    dut.\g_port[0].u_rx_frontend.fifo_wr$_DFF_PP0_ .CLK
+  };
+  wire [3:0] flag_resets = {
+    dut.\g_port[3].u_rx_frontend.fifo_wr$_DFF_PP0_ .RESET_B,
+    dut.\g_port[2].u_rx_frontend.fifo_wr$_DFF_PP0_ .RESET_B,
+    dut.\g_port[1].u_rx_frontend.fifo_wr$_DFF_PP0_ .RESET_B,
+    dut.\g_port[0].u_rx_frontend.fifo_wr$_DFF_PP0_ .RESET_B
+  };
+
+  realtime flag_clock_seen;
+  realtime flag_reset_seen;
+
+  always @(posedge flag_clocks[port]) flag_clock_seen = $realtime;
+  always @(negedge flag_resets[port]) flag_reset_seen = $realtime;
+
   // Lane 0 watches the first dropped port and lane 1 the second, or the
   // first again in a run of one port
   wire [POINTER_FLOPS-1:0] pointer_clock [LANES];
@@ -314,7 +347,9 @@ module link_drop_tb;
 
   bytes_t sent [int];
   bit     whole [int];
+  bit     optional [int];
   bit     delivered [int];
+  bit     intact [int];
   int     next_id = 1;
   int     errors  = 0;
 
@@ -431,7 +466,44 @@ module link_drop_tb;
   function automatic void note_frame(input int id, input bytes_t frame, input bit cut);
     sent[id]      = frame;
     whole[id]     = !cut;
+    optional[id]  = cut && at_last;
     delivered[id] = 1'b0;
+    intact[id]    = 1'b0;
+  endfunction
+
+  // FIFO words of a frame, the last word included, which holds the bytes
+  // after the last whole 8 and may hold none
+  function automatic int frame_words(input int length);
+    return length / 8 + 1;
+  endfunction
+
+  function automatic int nominal_bytes();
+    return preemptable ? PREEMPT_BYTES : EXPRESS_BYTES;
+  endfunction
+
+  // For +at=last every frame ends 2 bytes past a whole word, so its last
+  // word is written 3 receive cycles after the word before. That is before
+  // the read side can see the word before, and the lane still reads it after
+  // the drop, at any phase of the core clock. With 4 bytes the word before
+  // is mostly read already, and with none the lane has mostly stopped.
+  localparam int LAST_REMAINDER = 2;
+
+  function automatic int whole_bytes();
+    if (!at_last) return nominal_bytes();
+    return nominal_bytes() + ((LAST_REMAINDER - nominal_bytes()) % 8 + 8) % 8;
+  endfunction
+
+  // Every step starts from write pointer 0 and sends a whole frame before
+  // the cut one. For +at=last the cut frame grows by 1 to 8 words to put its
+  // last word at the wanted pointer. At least one word is added, so that a
+  // frame short of one word still passes the lane's minimum length and is
+  // caught at the output.
+  function automatic int cut_bytes();
+    int extra;
+    if (!at_last) return nominal_bytes();
+    extra = (end_pointer + 1 - 2 * frame_words(whole_bytes())) % 8;
+    extra = (extra <= 0) ? extra + 8 : extra;
+    return whole_bytes() + 8 * extra;
   endfunction
 
   // An express frame is one mPacket. A preemptable frame is a start fragment
@@ -444,7 +516,7 @@ module link_drop_tb;
     bytes_t second;
     bytes_t head;
 
-    frame  = make_frame(id, preemptable ? PREEMPT_BYTES : EXPRESS_BYTES);
+    frame  = make_frame(id, cut ? cut_bytes() : whole_bytes());
     second = make_frame(id + SECOND_IDS, frame.size());
     if (!preemptable) begin
       head = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
@@ -493,12 +565,21 @@ module link_drop_tb;
     return pair ? $sformatf("ports %0d and %0d", port, second_port) : $sformatf("port %0d", port);
   endfunction
 
+  function automatic int last_delivered();
+    int count = 0;
+    foreach (optional[id]) begin
+      if (optional[id] && delivered[id] && intact[id]) count++;
+    end
+    return count;
+  endfunction
+
   function automatic void finish_run();
     if (step_drop >= 0.0) begin
       $display("step %3d offset %+7.3f ns drop %11.3f ns  unfinished", step_number, step_offset, step_drop);
     end
-    $display("link drop: %s, %s frames, %0d of %0d steps, %0d frames sent, %0d frames checked at the output, %0d unknown outputs, %0d errors",
-             port_names(), kind, steps_run, offsets.size(), sent.num(), frames_checked, unknown_outputs, errors);
+    $display("link drop: %s, %s frames, %0d of %0d steps, %0d frames sent, %0d frames checked at the output, %0d unknown outputs, %0d errors%s",
+             port_names(), kind, steps_run, offsets.size(), sent.num(), frames_checked, unknown_outputs, errors,
+             at_last ? $sformatf(", %0d frames cut at the last word delivered whole", last_delivered()) : "");
     if (errors == 0 && steps_run > 0 && steps_run == offsets.size()) begin
       $display("LINK DROP PASS");
     end else begin
@@ -555,15 +636,18 @@ module link_drop_tb;
     if (id <= last_id[lane_of(id)]) begin
       fail($sformatf("frame %0d delivered after frame %0d", id, last_id[lane_of(id)]));
     end
-    if (!whole[id]) begin
+    if (!whole[id] && !optional[id]) begin
       fail($sformatf("frame %0d was cut by its link drop but was delivered", id));
     end
+    intact[id] = 1'b1;
     if (received.size() != sent[id].size()) begin
       fail($sformatf("frame %0d delivered with %0d bytes, sent with %0d", id, received.size(), sent[id].size()));
+      intact[id] = 1'b0;
     end else begin
       foreach (received[index]) begin
         if (received[index] != sent[id][index]) begin
           fail($sformatf("frame %0d byte %0d is %02h, sent %02h", id, index, received[index], sent[id][index]));
+          intact[id] = 1'b0;
           break;
         end
       end
@@ -630,10 +714,12 @@ module link_drop_tb;
   realtime drop_edge;
   realtime second_shift = 0.0;
   realtime lane_drop [LANES];
+  realtime last_gap = -1.0;
   int         cut_writes [LANES];
   int         drop_word [LANES];
   logic [2:0] drop_pointer [LANES];
   int         lag_word [LANES];
+  logic [2:0] end_seen;
 
   // FIFO words of the frame, counted from 0 over all its fragments
   function automatic int first_body_word();
@@ -664,6 +750,34 @@ module link_drop_tb;
     end
   endfunction
 
+  // The last word follows the last whole word by a fixed number of receive
+  // cycles, taken from the whole frame. Its length differs from the cut
+  // frame's by whole words only, so the gap is the same.
+  function automatic void measure_last_gap(input int lead_writes);
+    realtime gap;
+    int      cycles;
+    gap    = write_seen[0] - write_before[0];
+    cycles = $rtoi(gap / RX_PERIOD + 0.5);
+    if (lead_writes != frame_words(whole_bytes())) begin
+      fail($sformatf("whole frame wrote %0d FIFO words, %0d expected", lead_writes, frame_words(whole_bytes())));
+    end
+    if (cycles < 2 || gap - cycles * RX_PERIOD > 0.001 || cycles * RX_PERIOD - gap > 0.001) begin
+      fail($sformatf("last word written %.3f ns after the word before, 2 receive cycles or more expected", gap));
+      finish_run();
+    end
+    if (last_gap >= 0.0 && gap != last_gap) begin
+      fail($sformatf("last word written %.3f ns after the word before, %.3f ns at calibration", gap, last_gap));
+    end
+    last_gap = gap;
+  endfunction
+
+  function automatic void check_last_word();
+    if (drop_word[0] != frame_words(cut_bytes()) - 1 || end_seen !== 3'(end_pointer)) begin
+      fail($sformatf("drop at word %0d of the cut frame with write pointer %b, its last word %0d at pointer %0d planned",
+                     drop_word[0], end_seen, frame_words(cut_bytes()) - 1, end_pointer));
+    end
+  endfunction
+
   task automatic send_and_drop(input realtime offset, output int whole_id, output int cut_id);
     int      writes_before;
     int      marks_before;
@@ -671,22 +785,34 @@ module link_drop_tb;
     realtime last_write = -1.0;
     realtime earliest;
     realtime last_edge [LANES];
+    int      lead_writes;
 
+    lead_writes = writes[0];
     whole_id = queue_frame(1'b0);
     wait_sent();
+    if (at_last) measure_last_gap(writes[0] - lead_writes);
 
     marks_before = marks;
     cut_id = queue_frame(1'b1);
     cut_writes = writes;
-    wait (marks != marks_before);
-    forever begin
-      writes_before = writes[0];
-      wait (writes[0] != writes_before);
-      if (last_write >= 0.0 && write_seen[0] - last_write > 4 * RX_PERIOD - 0.001
-                            && write_seen[0] - last_write < 4 * RX_PERIOD + 0.001) break;
-      last_write = write_seen[0];
+
+    // The pointer is read a quarter cycle after the word before the last,
+    // once all its bits have settled
+    if (at_last) begin
+      wait (writes[0] - cut_writes[0] >= frame_words(cut_bytes()) - 1);
+      drop_edge = write_seen[0] + last_gap;
+      #(RX_PERIOD / 4) end_seen = write_pointer[0];
+    end else begin
+      wait (marks != marks_before);
+      forever begin
+        writes_before = writes[0];
+        wait (writes[0] != writes_before);
+        if (last_write >= 0.0 && write_seen[0] - last_write > 4 * RX_PERIOD - 0.001
+                              && write_seen[0] - last_write < 4 * RX_PERIOD + 0.001) break;
+        last_write = write_seen[0];
+      end
+      drop_edge = write_seen[0] + 4 * RX_PERIOD;
     end
-    drop_edge = write_seen[0] + 4 * RX_PERIOD;
     lane_drop = '{drop_edge + offset, drop_edge + offset + second_shift};
     earliest  = (pair && lane_drop[1] < lane_drop[0]) ? lane_drop[1] : lane_drop[0];
     if (earliest <= $realtime) begin
@@ -699,6 +825,7 @@ module link_drop_tb;
       drop_pointer[lane] = write_pointer[lane];
     end
     if (lagged) check_drop_words();
+    if (at_last) check_last_word();
 
     // A drop late after the edge can come after one port's pointer has
     // taken the write of the drop edge and before the other's, so that
@@ -761,6 +888,9 @@ module link_drop_tb;
 
   realtime clock_delay [LANES][POINTER_FLOPS];
   realtime reset_delay [LANES][POINTER_FLOPS];
+  realtime flag_clock_delay;
+  realtime flag_reset_delay;
+  realtime flag_centre;
   realtime centre_low;
   realtime centre_high;
   realtime lane_low [LANES];
@@ -774,6 +904,12 @@ module link_drop_tb;
 
   function automatic string flop_name(input int lane, input int flop);
     return pair ? $sformatf("port %0d %s", lane_port[lane], FLOP_NAMES[flop]) : FLOP_NAMES[flop];
+  endfunction
+
+  function automatic string cut_outcome(input int id);
+    if (!at_last) return "cut";
+    if (!delivered[id]) return "cut at its last word, discarded";
+    return intact[id] ? "cut at its last word, delivered whole" : "cut at its last word, DAMAGED";
   endfunction
 
   function automatic string clock_names();
@@ -800,6 +936,7 @@ module link_drop_tb;
     int          whole_id;
     int          cut_id;
     int          whole_count [LANES];
+    int          last_count [LANES];
     logic [31:0] rx_frames [LANES];
     logic [31:0] rx_errors [LANES];
     logic [31:0] rx_drops [LANES];
@@ -828,8 +965,18 @@ module link_drop_tb;
       fail($sformatf("+frame_lag=%s needs a second port and a nonzero whole number of words", lag_text));
       finish_run();
     end
-    $display("link drops on %s, %s frames%s", port_names(), kind,
-             lagged ? $sformatf(", port %0d frame %s", second_port, lag_words()) : "");
+    if (!(drop_at inside {"body", "last"}) || pointer_set != at_last || (at_last && (end_pointer < 0 || end_pointer > 3))) begin
+      fail($sformatf("+at=%s%s: +at=last takes +pointer from 0 to 3, and +pointer needs +at=last", drop_at,
+                     pointer_set ? $sformatf(" +pointer=%0d", end_pointer) : ""));
+      finish_run();
+    end
+    if (at_last && pair) begin
+      fail("+at=last runs on one port, without +port2");
+      finish_run();
+    end
+    $display("link drops on %s, %s frames%s%s", port_names(), kind,
+             lagged ? $sformatf(", port %0d frame %s", second_port, lag_words()) : "",
+             at_last ? $sformatf(", %0d bytes and %0d bytes cut at the last word", whole_bytes(), cut_bytes()) : "");
 
     // Reset, then rejoin
     #(RESET_END) chip_rst_n = 1'b1;
@@ -850,6 +997,8 @@ module link_drop_tb;
         reset_delay[lane][flop] = reset_seen[lane][flop] - drop_time;
       end
     end
+    flag_clock_delay = flag_clock_seen - drop_edge;
+    flag_reset_delay = flag_reset_seen - drop_time;
     restart_link();
 
     centre_low  = 1.0e9;
@@ -870,6 +1019,13 @@ module link_drop_tb;
         end
       end
     end
+    if (at_last) begin
+      flag_centre = flag_clock_delay - flag_reset_delay;
+      $display("  %9.3f %9.3f %9.3f  %s", flag_clock_delay, flag_reset_delay, flag_centre, "fifo_wr");
+      if (flag_clock_delay <= 0.0 || flag_clock_delay >= RX_PERIOD || flag_reset_delay <= 0.0) begin
+        fail("no plausible arrival at fifo_wr");
+      end
+    end
 
     // The window and the fine steps are offsets of the first port's drop, so
     // the second port's centres move by the shift
@@ -884,9 +1040,17 @@ module link_drop_tb;
       $display("cut frame at the drop: port %0d at word %0d with write pointer %0d, port %0d at word %0d with write pointer %0d",
                port, drop_word[0], drop_pointer[0], second_port, drop_word[1], drop_pointer[1]);
     end
+    if (at_last) begin
+      $display("cut frame at the drop: port %0d at word %0d, its last, with write pointer %0d, %0d receive cycles after the word before",
+               port, drop_word[0], end_seen, $rtoi(last_gap / RX_PERIOD + 0.5));
+    end
     for (int lane = 0; lane < lanes; lane++) begin
       centre_low  = (lane_low[lane] < centre_low) ? lane_low[lane] : centre_low;
       centre_high = (lane_high[lane] > centre_high) ? lane_high[lane] : centre_high;
+    end
+    if (at_last) begin
+      centre_low  = (flag_centre < centre_low) ? flag_centre : centre_low;
+      centre_high = (flag_centre > centre_high) ? flag_centre : centre_high;
     end
     first_step = $floor((centre_low - margin) / step);
     last_step  = $ceil((centre_high + margin) / step);
@@ -899,7 +1063,8 @@ module link_drop_tb;
     // The six flops of a port meet their clock within a few ps of each
     // other, so the coarse steps can jump over the drops that leave the
     // pointer half written. Steps of 1 ps across each port's spread follow,
-    // once where the two spreads overlap.
+    // once where the two spreads overlap, and in last-word runs across the
+    // write flag's centre as well.
     for (int lane = 0; lane < lanes; lane++) begin
       first_index = $floor((lane_low[lane] - FINE_MARGIN) / FINE_STEP);
       last_index  = $ceil((lane_high[lane] + FINE_MARGIN) / FINE_STEP);
@@ -909,11 +1074,20 @@ module link_drop_tb;
       $display("fine window %.3f to %.3f ns, %0d steps of 1 ps%s", first_index * FINE_STEP, last_index * FINE_STEP,
                last_index - first_index + 1, pair ? $sformatf(" for port %0d", lane_port[lane]) : "");
     end
+    if (at_last) begin
+      first_index = $floor((flag_centre - FINE_MARGIN) / FINE_STEP);
+      last_index  = $ceil((flag_centre + FINE_MARGIN) / FINE_STEP);
+      for (int step_index = first_index; step_index <= last_index; step_index++) begin
+        fine_indices[step_index] = 1'b1;
+      end
+      $display("fine window %.3f to %.3f ns, %0d steps of 1 ps for fifo_wr", first_index * FINE_STEP,
+               last_index * FINE_STEP, last_index - first_index + 1);
+    end
     foreach (fine_indices[step_index]) begin
       offsets.push_back(step_index * FINE_STEP);
       fine_steps++;
     end
-    if (pair) $display("fine window in all: %0d steps of 1 ps", fine_steps);
+    if (pair || at_last) $display("fine window in all: %0d steps of 1 ps", fine_steps);
 
     foreach (offsets[step_index]) begin
       offset      = offsets[step_index];
@@ -936,9 +1110,9 @@ module link_drop_tb;
       end
       restart_link();
       if (!pair) begin
-        $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d of %0d flops  frame %0d %s  frame %0d cut  errors %0d",
+        $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d of %0d flops  frame %0d %s  frame %0d %s  errors %0d",
                  step_index + 1, offset, drop_time, clock_first[0], POINTER_FLOPS, whole_id,
-                 delivered[whole_id] ? "delivered" : "MISSING", cut_id, errors);
+                 delivered[whole_id] ? "delivered" : "MISSING", cut_id, cut_outcome(cut_id), errors);
       end else if (lagged) begin
         $display("step %3d offset %+7.3f ns drop %11.3f ns  clock first at %0d and %0d of %0d flops  frames %0d and %0d %s  frames %0d and %0d cut at words %0d and %0d  errors %0d",
                  step_index + 1, offset, drop_time, clock_first[0], clock_first[1], POINTER_FLOPS,
@@ -962,15 +1136,18 @@ module link_drop_tb;
     wait_sent();
     repeat (200) @(posedge core_clk);
     whole_count = '{0, 0};
+    last_count  = '{0, 0};
     foreach (whole[id]) begin
       if (whole[id]) whole_count[lane_of(id)]++;
+      if (optional[id] && delivered[id]) last_count[lane_of(id)]++;
       if (whole[id] && !delivered[id]) fail($sformatf("whole frame %0d was not delivered", id));
     end
 
     // A replay from the FIFO that the lane drops for its size or count
     // never reaches the output, so the counters are read as well. A frame
     // cut by a drop is open at the drop, at any body word of either port,
-    // and a link loss discards an open frame without counting it.
+    // and a link loss discards an open frame without counting it. A frame
+    // cut at its last word and delivered counts as received.
     for (int lane = 0; lane < lanes; lane++) begin
       counters = 10'h010 + 10'(4 * lane_port[lane]);
       read_register(counters, rx_frames[lane]);
@@ -980,11 +1157,12 @@ module link_drop_tb;
     read_register(10'h026, out_frames);
     for (int lane = 0; lane < lanes; lane++) begin
       $display("counters: RX_FRAMES(%0d) %0d of %0d, RX_ERRORS(%0d) %0d, RX_DROPS(%0d) %0d, OUT_FRAMES %0d of %0d",
-               lane_port[lane], rx_frames[lane], whole_count[lane], lane_port[lane], rx_errors[lane],
+               lane_port[lane], rx_frames[lane], whole_count[lane] + last_count[lane], lane_port[lane], rx_errors[lane],
                lane_port[lane], rx_drops[lane], out_frames, frames_checked);
-      if (rx_frames[lane] != whole_count[lane]) begin
-        fail($sformatf("RX_FRAMES(%0d) is %0d, %0d whole frames were sent", lane_port[lane], rx_frames[lane],
-                       whole_count[lane]));
+      if (rx_frames[lane] != whole_count[lane] + last_count[lane]) begin
+        fail($sformatf("RX_FRAMES(%0d) is %0d, %0d whole frames were sent%s", lane_port[lane], rx_frames[lane],
+                       whole_count[lane],
+                       at_last ? $sformatf(" and %0d cut at the last word delivered", last_count[lane]) : ""));
       end
       if (rx_errors[lane] != 0) fail($sformatf("RX_ERRORS(%0d) is %0d", lane_port[lane], rx_errors[lane]));
       if (rx_drops[lane] != 0) fail($sformatf("RX_DROPS(%0d) is %0d", lane_port[lane], rx_drops[lane]));
