@@ -31,31 +31,38 @@
  
    assign recov_seq = state_rd_data[15:0];
    assign stamp     = state_rd_data[27:16];
-@@ -264,15 +268,21 @@
+@@ -264,6 +268,11 @@
    assign shifted = (hist_rd_data << delta[4:0]) | 32'd1;
    assign marked  = hist_rd_data | (32'd1 << behind[4:0]);
  
-+  // An age of 2048 ticks is more than any timeout. The stamp of an entry
-+  // that old is set back to that age when it is written, so that its 12-bit
-+  // age never wraps round and looks young again.
++  // An age of 2048 ticks is more than any timeout. The sweep sets the stamp
++  // of an entry that old back to that age, so that its 12-bit age never
++  // wraps round and looks young again.
 +  assign old_stamp = now ^ 12'h800;
 +
    // A discard writes the old state back, so the write enables depend only
--  // on the stage flag and not on the decision.
-+  // on the stage flag and not on the decision. It sets an old stamp back as
-+  // the sweep would, because the sweep skips the handle decided in its slot.
+   // on the stage flag and not on the decision.
    always_comb begin
-     if (restart) begin
-       hist_wr_data = 32'd1;
-       frame_state  = {4'b0001, now, frame_seq};
-     end else if (!pass) begin
-       hist_wr_data = hist_rd_data;
--      frame_state  = state_rd_data;
-+      frame_state  = {state_rd_data[31:28], age[11] ? old_stamp : state_rd_data[27:16], state_rd_data[15:0]};
-     end else if (ahead) begin
-       hist_wr_data = shifted;
-       frame_state  = {4'b0001, now, frame_seq};
-@@ -323,7 +333,9 @@
+@@ -301,14 +310,16 @@
+     end
+   end
+ 
+-  // Skips the handle of this slot's frame and of a reset landing with it
++  // Skips the handle of this slot's frame if it passed and of a reset landing
++  // with it. A discarded frame leaves the word that the sweep read, so the
++  // sweep still visits that entry, which keeps its age from wrapping.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       sweep_armed <= 1'b0;
+     end else begin
+       sweep_armed <= sweep_issued
+                    & entry_valid[sweep_handle]
+-                   & ~(decide_recover & (frame_handle == sweep_handle))
++                   & ~(decide_recover & pass & (frame_handle == sweep_handle))
+                    & ~(reset_armed & (reset_handle == sweep_handle));
+     end
+   end
+@@ -323,7 +334,9 @@
  
    assign sweep_age    = now - state_rd_data[27:16];
    assign sweep_expire = sweep_armed & timeout_on & ~state_rd_data[29] & (sweep_age >= {1'b0, rcvy_timeout});

@@ -1,7 +1,7 @@
 diff -ruN a/tb/frer_tb_pkg.sv b/tb/frer_tb_pkg.sv
 --- a/tb/frer_tb_pkg.sv
 +++ b/tb/frer_tb_pkg.sv
-@@ -2164,6 +2164,260 @@
+@@ -2164,6 +2164,269 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -85,6 +85,15 @@ diff -ruN a/tb/frer_tb_pkg.sv b/tb/frer_tb_pkg.sv
 +    // Sixteen frames per stream, one per stream every 100 cycles. Two streams
 +    // share each port, and two minimum frames take 105 cycles of line, so
 +    // the later rounds start up to about 75 cycles behind their time.
++    // The chip reset held until the next run starts the chip again, so that
++    // only that run's own entries can expire and count in RCVY_RESETS, and
++    // the age sweep starts from handle 0 as it expects
++    task hold_chip_reset();
++      settle_idle(20);
++      set_chip_reset(1'b0);
++      wait_cycles(20);
++    endtask
++
 +    task run_timeout_restart();
 +      stream_info streams[$];
 +      tb_frame    restarted[$];
@@ -262,7 +271,32 @@ diff -ruN a/tb/frer_tb_pkg.sv b/tb/frer_tb_pkg.sv
      // registers
      // -------------------------------------------------------------------------
  
-@@ -3881,6 +4135,8 @@
+@@ -3854,7 +4117,7 @@
+         "backpressure": watchdog_ns = 1_300_000.0;
+         "long_wait":    watchdog_ns = 600_000.0;
+         "resets":       watchdog_ns = 700_000.0;
+-        "recovery":     watchdog_ns = 700_000.0;
++        "recovery":     watchdog_ns = $test$plusargs("after_idle") ? 1_000_000.0 : 700_000.0;
+         "page_waste":   watchdog_ns = 3_000_000.0;
+         default:        watchdog_ns = 500_000.0;
+       endcase
+@@ -3874,13 +4137,23 @@
+         "clock_stop":   run_clock_stop();
+         "back_to_back": run_back_to_back();
+         "preemption":   run_preemption();
+-        "recovery":     run_recovery();
++        "recovery": begin
++          run_recovery();
++          if ($test$plusargs("after_idle")) begin
++            hold_chip_reset();
++            run_timeout_restart();
++            hold_chip_reset();
++            run_timeout_sweep();
++          end
++        end
+         "registers":    run_registers();
+         "resets":       run_resets();
+         "long_wait":    run_long_wait();
          "page_waste":     run_page_waste();
          "own_long_frame": run_own_long_frame();
          "express_wait":   run_express_wait();
@@ -274,12 +308,15 @@ diff -ruN a/tb/frer_tb_pkg.sv b/tb/frer_tb_pkg.sv
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,5 @@
- +test=page_waste +several_ports
- +test=own_long_frame +several_ports
- +test=express_wait +several_ports
-++test=timeout_restart
-++test=timeout_sweep
+@@ -2,7 +2,7 @@
+ +test=clock_stop
+ +test=back_to_back
+ +test=preemption
+-+test=recovery
+++test=recovery +after_idle
+ +test=backpressure
+ +test=registers
+ +test=resets
 diff -ruN a/tb/rx_fifo_drop_tb.sv b/tb/rx_fifo_drop_tb.sv
 --- a/tb/rx_fifo_drop_tb.sv
 +++ b/tb/rx_fifo_drop_tb.sv
