@@ -9,8 +9,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-eco-function ci-power-config ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
-all: eco functional-eco power-eco
+.PHONY: all lint sim signoff clock-levels readme-picture ci ci-function ci-eco-function ci-power-config ci-fix-function ci-fix-fifo ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset clean
+all: eco functional-eco power-eco fix-eco
 
 # ------------------------------------------------------------------------------
 # Sources, from design.json
@@ -57,28 +57,41 @@ sim: $(BUILD)/sim/frer_sim
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?= --record
 
-# Three sign-off runs, two at a time: the arbiter ECO's while the power ECO
-# is built, then the power ECO's beside release 1.1's. The project's checks
-# on each ECO layout follow its own sign-off, whose parasitics the clock
-# reports and link-drop runs read. Every step runs, and the target fails if
-# any of them failed.
+# Four sign-off runs, two at a time. The arbiter ECO's runs while the power
+# ECO and the FIFO and recovery ECO are built, and that ECO's beside it. The
+# power ECO's and release 1.1's each start as a slot frees. The project's
+# checks on each ECO layout
+# follow its own sign-off, whose parasitics the clock reports and link-drop
+# runs read. Every step runs, and the target fails if any of them failed.
 SIGNOFF_POWER_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_FIX_ARGS   ?= $(SIGNOFF_ARGS)
 
 signoff: eco functional-eco
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/frer_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer_eco \
 	  > $(BUILD)/signoff/frer_eco.log 2>&1 & change=$$!; \
 	$(MAKE) --no-print-directory power-eco || status=1; \
+	$(MAKE) --no-print-directory fix-eco || status=1; \
+	signoff run signoff/frer_fix.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FIX_ARGS) --out $(BUILD)/signoff/frer_fix \
+	  > $(BUILD)/signoff/frer_fix.log 2>&1 & fix=$$!; \
+	wait $$change || status=1; \
 	signoff run signoff/frer_power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_POWER_ARGS) --out $(BUILD)/signoff/frer_power \
 	  > $(BUILD)/signoff/frer_power.log 2>&1 & power=$$!; \
-	wait $$change || status=1; \
-	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
-	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
 	echo "== signoff frer_eco"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_eco.log | tail -n 40; \
 	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
 	$(MAKE) --no-print-directory eco-reset-check || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-link-drop-timing || status=1; \
+	wait $$fix || status=1; \
+	signoff run signoff/frer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/frer \
+	  > $(BUILD)/signoff/frer.log 2>&1 & release=$$!; \
+	echo "== signoff frer_fix"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_fix.log | tail -n 40; \
+	$(MAKE) --no-print-directory fix-frozen-check || status=1; \
+	$(MAKE) --no-print-directory fix-fifo-drop || status=1; \
+	$(MAKE) --no-print-directory fix-scan-flush || status=1; \
+	$(MAKE) --no-print-directory fix-reset-check || status=1; \
+	$(MAKE) --no-print-directory fix-clock-report || status=1; \
+	$(MAKE) --no-print-directory fix-link-drop-timing || status=1; \
 	wait $$power || status=1; \
 	echo "== signoff frer_power"; grep -v "^PASS\|^N/A" $(BUILD)/signoff/frer_power.log | tail -n 40; \
 	$(MAKE) --no-print-directory power-hold-cells || status=1; \
@@ -110,12 +123,12 @@ clock-levels:
 	for log in $(CLOCK_LEVELS_DIR)/*.log; do echo "== $$log"; grep -v "^\[" $$log | grep -v "^Stack\|^ *[0-9]*# "; done; exit $$status
 
 # ------------------------------------------------------------------------------
-# Layout picture of the README, from the power ECO layout
+# Layout picture of the README, from the FIFO and recovery ECO layout
 # ------------------------------------------------------------------------------
 
-readme-picture: power-eco
+readme-picture: fix-eco
 	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POWER_LAYOUT)/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FIX_LAYOUT)/frer.def PICTURE_PNG=$(BUILD)/picture/frer.png \
 	  PICTURE_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_ABSTRACTS)" \
 	  openroad -no_init -no_splash -exit flow/scripts/final_picture.tcl > $(BUILD)/picture/frer.log 2>&1
 	convert $(BUILD)/picture/frer.png -resize 480x -colors 32 PNG8:runs/frer_layout.png
@@ -125,7 +138,7 @@ readme-picture: power-eco
 # ------------------------------------------------------------------------------
 
 CI_DIR    = $(BUILD)/ci
-CI_CHECKS = ci-function ci-eco-function ci-power-config ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
+CI_CHECKS = ci-function ci-eco-function ci-power-config ci-fix-function ci-fix-fifo ci-sim ci-place ci-floorplan ci-placed ci-equiv ci-early ci-reset
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
@@ -153,6 +166,13 @@ ci-eco-function: eco-source
 # The power ECO's configuration, with its frozen table and goals, must read
 ci-power-config:
 	signoff validate signoff/frer_power.toml
+
+# The FIFO and recovery ECO's description and bench, on the patched copies,
+# and the FIFO's test at a link drop
+ci-fix-function: fix-source
+	signoff run signoff/frer_fix.toml --only design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/fix_function
+
+ci-fix-fifo: fix-fifo-drop
 
 # The bench with the checks bound into the RTL, which sign-off's own bench
 # runs cannot hold
@@ -189,6 +209,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/functional_eco.mk
 include flow/power_eco.mk
+include flow/fix_eco.mk
 include flow/handoff.mk
 include model/model.mk
 

@@ -158,9 +158,11 @@ eco-clock-report:
 	done; done; exit $$status
 
 # Release 1.2 was signed off on ports 0 and 3 one at a time, and keeps that
-# run
+# run. The steps at a frame's last word find its FIFO fault (design review,
+# F2) and run on the FIFO and recovery ECO's layout.
 eco-link-drop-timing:
 	$(MAKE) --no-print-directory link-drop-timing LINK_DROP_PORTS="0 3" LINK_DROP_PAIRS= LINK_DROP_DEF=$(ECO_LAYOUT)/frer.def \
+	  LINK_DROP_LAST_ss_100C_1v60= LINK_DROP_LAST_ff_n40C_1v95= \
 	  LINK_DROP_NETLIST=$(ECO_LAYOUT)/frer.v LINK_DROP_DIR=$(ECO_BUILD)/link_drop \
 	  LINK_DROP_SPEF='$(ECO_PARASITICS)/$$(LINK_DROP_CORNER).spef'
 

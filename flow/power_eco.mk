@@ -133,11 +133,14 @@ power-clock-report:
 	done; done; exit $$status
 
 # Every port, both frame kinds and the pairs of ports that drop together,
-# with the two corners side by side
+# with the two corners side by side. The steps at a frame's last word find
+# the FIFO fault of release 1.2's RTL (design review, F2) and run on the
+# FIFO and recovery ECO's layout.
 power-link-drop-timing:
 	@mkdir -p $(POWER_BUILD)/link_drop; status=0; \
 	for corner in $(LINK_DROP_CORNERS); do \
 	  $(MAKE) --no-print-directory link-drop-timing LINK_DROP_CORNERS=$$corner LINK_DROP_DEF=$(POWER_LAYOUT)/frer.def \
+	    LINK_DROP_LAST_ss_100C_1v60= LINK_DROP_LAST_ff_n40C_1v95= \
 	    LINK_DROP_NETLIST=$(POWER_LAYOUT)/frer.v LINK_DROP_DIR=$(POWER_BUILD)/link_drop \
 	    LINK_DROP_SPEF='$(POWER_PARASITICS)/$$(LINK_DROP_CORNER).spef' > $(POWER_BUILD)/link_drop/$$corner.log 2>&1 \
 	    & pids="$$pids $$!"; \

@@ -91,12 +91,6 @@ reason = "Asynchronous link state. A drop resets the port's receive domain while
 
 [[crossing]]
 scheme = "qualified"
-from   = ["g_port[*].u_rx_fifo.memory"]
-to     = ["g_port[*].u_ingress_lane.word"]
-reason = "FIFO words are read only once the synchronized write pointer shows them written, so each word is stable while the core reads it."
-
-[[crossing]]
-scheme = "qualified"
 from   = ["u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.held_write"]
 reason = "Address, write data and write flag are held from the request until the acknowledge. The core side uses them only after the synchronized request."
 

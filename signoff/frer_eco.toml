@@ -94,3 +94,13 @@ max    = 0
 [[rebuilt]]
 committed = "signoff/frer_eco_frozen.toml"
 built     = "build/functional_eco/layout/frer_eco_frozen.toml"
+
+# ------------------------------------------------------------------------------
+# Receive FIFO words
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_port[*].u_rx_fifo.memory"]
+to     = ["g_port[*].u_ingress_lane.word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, so each word is stable while the core reads it."

@@ -43,3 +43,13 @@ max    = 845574
 [[rebuilt]]
 committed = "signoff/frer_power_frozen.toml"
 built     = "build/power_eco/layout/frer_power_frozen.toml"
+
+# ------------------------------------------------------------------------------
+# Receive FIFO words
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_port[*].u_rx_fifo.memory"]
+to     = ["g_port[*].u_ingress_lane.word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, so each word is stable while the core reads it."

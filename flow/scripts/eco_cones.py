@@ -206,6 +206,8 @@ def main():
     parser.add_argument("--output", help="Tcl file of the changes")
     parser.add_argument("--check", action="store_true",
                         help="compare the layout's register inputs with the changed netlist")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take a layout net of the same function in place of a new gate")
     args = parser.parse_args()
 
     functions = {}
@@ -248,9 +250,12 @@ def main():
             endpoints.append(("port", port, port))
 
     # Whole cones, from each endpoint back to registers, ports and macros.
-    # Each new gate and net gets a name of the ECO's own.
+    # Each new gate and net gets a name of the ECO's own. With --reuse a cone
+    # stops at any net whose function the layout already has.
     cells = {}
     nets = {}
+    existing = layout_functions(args, directions, functions) if args.reuse else {}
+    reused = set()
 
     def source(net):
         kind, name, pin = new.driver.get(net, (None, None, None))
@@ -261,6 +266,9 @@ def main():
         cell_kind = new.kind(name)
         if cell_kind in ("register", "macro"):
             return f"pin {name}/{pin}"
+        if net not in nets and new.signature(net) in existing:
+            reused.add((net, existing[new.signature(net)]))
+            return existing[new.signature(net)]
         if net not in nets:
             nets[net] = f"eco_net_{len(nets)}"
             cells[name] = None
@@ -312,7 +320,8 @@ def main():
         out.write("}\n")
 
     print(f"eco_cones: {len(changed_registers)} changed registers, {len(new_registers)} new, "
-          f"{len(removed_registers)} removed; {len(endpoints)} endpoints, {len(cells)} new gates")
+          f"{len(removed_registers)} removed; {len(endpoints)} endpoints, {len(cells)} new gates"
+          + (f", {len(reused)} nets of the layout reused" if args.reuse else ""))
     for name in changed_registers + new_registers:
         print(f"  register {name}")
     for name in removed_registers:
@@ -320,6 +329,37 @@ def main():
     for name, pin, net in endpoints:
         if name == "port":
             print(f"  output {pin}")
+    for net, spec in sorted(reused):
+        print(f"  reused {spec} for {net}")
+
+
+# Nets of the layout by function, for cones to end on. Constants, clocks and
+# copies of an input port or its inverse are left out, since such a net may
+# be driven far away, for the state SRAM's write select once 700 um from it.
+# Of several nets with one function the one driven by a logic gate is taken
+# ahead of the buffers and delay cells that copy it.
+COPY = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+
+
+def layout_functions(args, directions, functions):
+    layout = Netlist(args.layout, directions, functions, assigns=True)
+    for left, right in read_assigns(args.layout).items():
+        layout.driver.setdefault(left, layout.driver.get(right))
+    skipped = {0, MASK}
+    for name, direction in layout.ports.items():
+        if direction == "input":
+            skipped |= {leaf(f"port:{name}"), MASK ^ leaf(f"port:{name}")}
+    found = {}
+    for net, source in sorted(layout.driver.items(), key=lambda item: item[0]):
+        if source is None or source[0] != "cell" or layout.kind(source[1]) != "logic":
+            continue
+        signature = layout.signature(net)
+        if signature in skipped:
+            continue
+        copy = bool(COPY.search(layout.instances[source[1]][0]))
+        if signature not in found or (found[signature][0] and not copy):
+            found[signature] = (copy, f"pin {source[1]}/{source[2]}")
+    return {signature: spec for signature, (copy, spec) in found.items()}
 
 
 # Every register input, clock and scan pins aside, and every output but the

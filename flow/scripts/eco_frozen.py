@@ -36,6 +36,21 @@ POWER_REASON = ("The ECO takes out hold cells that no hold check needs and gives
                 "and buffers with spare setup slack a smaller size in place, which keeps their places. "
                 "Every other cell keeps its place and master, and the trees their cells.")
 
+# Receive FIFO and recovery ECO on release 1.3
+FIX_HEADER = """\
+# ==============================================================================
+# frer_fix_frozen.toml - Cells the FIFO and recovery ECO takes out or adds
+# ==============================================================================
+
+# Written by flow/scripts/eco_frozen.py --fix from the release 1.3 DEF and the
+# ECO DEF (make fix-frozen); sign-off's rebuilt check holds it equal to a
+# fresh copy.
+"""
+
+FIX_REASON = ("The ECO takes out the gates of the changed cones that no longer drive anything, "
+              "with their hold cells and antenna diodes, and hangs each new register on a leaf of "
+              "its receive tree. Every other cell keeps its place, and the trees their cells.")
+
 # Fill, taps and decaps are placed anew around the ECO's cells
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_\d+$")
 FLOP     = re.compile(r"__(s?e?df|dl)[a-z]*_\d+$")
@@ -97,6 +112,7 @@ def main():
     parser.add_argument("--output", help="frozen table to write")
     parser.add_argument("--check", help="frozen table whose counts and names must match the two DEFs")
     parser.add_argument("--power", action="store_true", help="list resized cells, with the power ECO's header")
+    parser.add_argument("--fix", action="store_true", help="with the FIFO and recovery ECO's header")
     args = parser.parse_args()
     if bool(args.output) == bool(args.check):
         sys.exit("eco_frozen: FAIL, give exactly one of --output and --check")
@@ -125,11 +141,11 @@ def main():
         check(args.check, groups, resized if args.power else None)
         return
     with open(args.output, "w") as out:
-        out.write(POWER_HEADER if args.power else HEADER)
+        out.write(POWER_HEADER if args.power else FIX_HEADER if args.fix else HEADER)
         out.write("\n[frozen]\n")
         out.write(f'start  = "{args.start}"\n')
         out.write('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-        out.write(f'reason = "{POWER_REASON if args.power else REASON}"\n')
+        out.write(f'reason = "{POWER_REASON if args.power else FIX_REASON if args.fix else REASON}"\n')
         if args.power:
             # A resized cell keeps its place, so the placement check holds it
             # and it is no exception

@@ -201,8 +201,13 @@ foreach entry $eco_new_registers {
   }
   set inst [odb::dbInst_create $block [find_master sky130_fd_sc_hd__[dict get $scan_flop $function]_$size] \
               [db_name $name]]
+  # A register renamed by the change, such as one that lost its reset,
+  # meets the output net of the register that it replaces
   foreach output $outputs {
     lassign $output pin net_name
+    if { [$block findNet [db_name $net_name]] ne "NULL" } {
+      set net_name ${prefix}_$net_name
+    }
     set net [odb::dbNet_create $block [db_name $net_name]]
     [$inst findITerm $pin] connect $net
     dict set own_nets [$net getName] 1
@@ -377,8 +382,65 @@ puts "eco: $removed cells removed, $nets_removed nets removed"
 
 # A new cell starts at the centre of the placed pins on its nets, clock and
 # wide nets aside. Later passes take in the new cells already set, until
-# every cell has a place and three passes have refined it.
+# every cell has a place and three passes have refined it. With
+# ECO_MACRO_PINS set, an SRAM counts at its pin rather than at its origin,
+# which lay 480 um from the state SRAM's write select, and a cell that drives
+# an SRAM pin starts at that pin, as the layout's own drivers sit.
+set macro_pins [expr {[info exists ::env(ECO_MACRO_PINS)] && $::env(ECO_MACRO_PINS) eq "1"}]
+
+# With ECO_MACRO_PINS a start inside an SRAM or its halo moves to the
+# nearest point just outside it. The legalizer otherwise took such cells
+# up to 270 um away, to either side of the SRAM.
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set margin [expr {3 * $dbu}]
+    lappend block_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc outside_blocks { spot } {
+  global block_boxes
+  lassign $spot x y
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+      continue
+    }
+    set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 proc centre_of { inst placed { widest 24 } } {
+  global macro_pins
+  set spot [centre_spot $inst $placed $widest]
+  if { $macro_pins && $spot ne {} } {
+    set spot [outside_blocks $spot]
+  }
+  return $spot
+}
+
+proc centre_spot { inst placed widest } {
+  global macro_pins
+  if { $macro_pins } {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if { [[[$other getInst] getMaster] isBlock] } {
+          lassign [$other getAvgXY] found pin_x pin_y
+          if { $found } {
+            return [list $pin_x $pin_y]
+          }
+        }
+      }
+    }
+  }
   set x 0
   set y 0
   set count 0
@@ -393,6 +455,13 @@ proc centre_of { inst placed { widest 24 } } {
         continue
       }
       lassign [$other_inst getLocation] px py
+      if { $macro_pins && [[$other_inst getMaster] isBlock] } {
+        lassign [$other getAvgXY] found pin_x pin_y
+        if { $found } {
+          set px $pin_x
+          set py $pin_y
+        }
+      }
       set x [expr {$x + $px}]
       set y [expr {$y + $py}]
       incr count
@@ -448,7 +517,11 @@ foreach inst [added_insts] {
 # Every cell but the new ones is locked. Stacked at their neighbours'
 # centre, the new cells overflowed the arbiter's routing by about 3,000, so
 # the global placer spreads them from there onto free sites first, with its
-# routability mode on. Legalization follows with the same cells locked.
+# routability mode on. A change that mostly rebuilds cones in place is given
+# no density, and its cells are only legalized into the sites of the cells
+# that it took out, since the spreading moved the FIFO's new write selects a
+# median 70 um from their registers. Legalization follows with the same
+# cells locked.
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -456,7 +529,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_placement -skip_initial_place -routability_driven -density $::env(ECO_PLACE_DENSITY)
+if { $::env(ECO_PLACE_DENSITY) ne "" } {
+  global_placement -skip_initial_place -routability_driven -density $::env(ECO_PLACE_DENSITY)
+}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
