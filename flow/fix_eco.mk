@@ -66,14 +66,15 @@ flow-run-fix_synth: $(FLOW_SRAM_LIBS)
 # the global placer's spreading, which moved those selects a median 70 um
 # from their registers. A cone ends on any net whose function the
 # layout already has, so that the recovery engine's decision keeps its
-# placed adders and only the logic after them is new. A cell on an SRAM's
-# pin starts at that pin.
+# placed adders and only the logic after them is new, and of several such
+# nets it takes the one driven nearest the cone's register. A cell on an
+# SRAM's pin starts at that pin. Wires are extracted with the fill in place.
 FIX_PLACE_DENSITY =
 
 flow-run-fix_layout:
 	@mkdir -p $(FIX_LAYOUT)
-	$(FLOW_PYTHON) flow/scripts/eco_cones.py --reuse --old $(ECO_BUILD)/synth/frer.v --new $(FIX_BUILD)/synth/frer.v \
-	  --layout $(POWER_LAYOUT)/frer.v --liberty $(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS) \
+	$(FLOW_PYTHON) flow/scripts/eco_cones.py --reuse --def $(POWER_LAYOUT)/frer.def \
+	  --old $(ECO_BUILD)/synth/frer.v --new $(FIX_BUILD)/synth/frer.v --layout $(POWER_LAYOUT)/frer.v --liberty $(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS) \
 	  --output $(FIX_LAYOUT)/changes.tcl > $(FIX_LAYOUT)/cones.log; \
 	  status=$$?; head -n 1 $(FIX_LAYOUT)/cones.log; exit $$status
 	ECO_SLOW_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIB) $(FLOW_SRAM_LIBS)" \
@@ -81,7 +82,7 @@ flow-run-fix_layout:
 	  ECO_CHANGES=$(FIX_LAYOUT)/changes.tcl ECO_PREFIX=fix_eco ECO_REPORTS=$(FIX_LAYOUT) \
 	  ECO_CHAINS_IN=$(ECO_SCAN_CHAINS) ECO_CHAINS_OUT=$(FIX_SCAN_CHAINS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
-	  ECO_LEAF_EARLY=$(ECO_LEAF_EARLY) ECO_PLACE_DENSITY=$(FIX_PLACE_DENSITY) ECO_MACRO_PINS=1 \
+	  ECO_LEAF_EARLY=$(ECO_LEAF_EARLY) ECO_PLACE_DENSITY=$(FIX_PLACE_DENSITY) ECO_MACRO_PINS=1 ECO_FILLED_EXTRACTION=1 \
 	  ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
 	  ECO_OUTPUT_ODB=$(FLOW_RESULTS)/10_fix_eco.odb ECO_DEF=$(FLOW_RESULTS)/10_fix_eco.def \
 	  ECO_NETLIST=$(FIX_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" \

@@ -18,12 +18,13 @@ gds   = "build/fix_eco/layout/frer.gds"
 # Goals of the ECO
 # ------------------------------------------------------------------------------
 
-# Size of the change. The cones of the changed and new registers synthesize
-# to 2,264 cells (2,228 gates and 36 registers), most of them the write
-# selects of the FIFO storage, whose address changes. As for the arbiter ECO,
-# repair may add about one cell per gate and the router a few diodes, so the
-# ECO may add at most three times the cones' cells, and reroute at most five
-# times as many nets.
+# Size of the change, set before the first ECO run from the cones of the
+# changed and new registers: 2,264 cells (2,228 gates and 36 registers), most
+# of them the write selects of the FIFO storage, whose address changes. As
+# for the arbiter ECO, repair may add about one cell per gate and the router
+# a few diodes, so the ECO may add at most three times the cones' cells, and
+# reroute at most five times as many nets. Cones that end on the layout's own
+# nets of the same function are smaller (1,525 cells in the last run).
 [[goal]]
 figure = "cells_added"
 max    = 6792

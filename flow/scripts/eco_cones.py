@@ -208,6 +208,8 @@ def main():
                         help="compare the layout's register inputs with the changed netlist")
     parser.add_argument("--reuse", action="store_true",
                         help="take a layout net of the same function in place of a new gate")
+    parser.add_argument("--def", dest="def_path",
+                        help="layout DEF, to take of several such nets the one driven nearest the cone's register")
     args = parser.parse_args()
 
     functions = {}
@@ -255,7 +257,20 @@ def main():
     cells = {}
     nets = {}
     existing = layout_functions(args, directions, functions) if args.reuse else {}
+    places = def_places(args.def_path) if args.def_path else {}
     reused = set()
+    anchor = [None]
+
+    def nearest(signature):
+        candidates, port_copy = existing[signature]
+        if not port_copy or anchor[0] is None:
+            return candidates[0][3]
+        ax, ay = anchor[0]
+
+        def distance(candidate):
+            x, y = places.get(candidate[2], (float("inf"), float("inf")))
+            return abs(x - ax) + abs(y - ay)
+        return min(candidates, key=lambda candidate: (distance(candidate), candidate[:2]))[3]
 
     def source(net):
         kind, name, pin = new.driver.get(net, (None, None, None))
@@ -267,8 +282,9 @@ def main():
         if cell_kind in ("register", "macro"):
             return f"pin {name}/{pin}"
         if net not in nets and new.signature(net) in existing:
-            reused.add((net, existing[new.signature(net)]))
-            return existing[new.signature(net)]
+            spec = nearest(new.signature(net))
+            reused.add((net, spec))
+            return spec
         if net not in nets:
             nets[net] = f"eco_net_{len(nets)}"
             cells[name] = None
@@ -276,9 +292,21 @@ def main():
         return f"net {nets[net]}"
 
     sys.setrecursionlimit(100000)
+    # A register's place anchors its cone. An SRAM's origin lies far from
+    # its pins, so an SRAM pin is anchored at the layout's own driver of it.
+    drivers = {}
+    if places:
+        for cell, (master, pins) in layout.items():
+            for cell_pin, cell_net in pins.items():
+                if directions.get(master, {}).get(cell_pin.split("[")[0]) == "output":
+                    drivers[cell_net] = cell
     connections = []
     for name, pin, net in endpoints:
+        anchor[0] = places.get(name)
+        if name in layout and MACRO.match(layout[name][0]):
+            anchor[0] = places.get(drivers.get(layout[name][1].get(pin)), anchor[0])
         connections.append((name, pin, source(net)))
+    anchor[0] = None
     new_connections = []
     for name in new_registers:
         master, pins = new.instances[name]
@@ -333,11 +361,13 @@ def main():
         print(f"  reused {spec} for {net}")
 
 
-# Nets of the layout by function, for cones to end on. Constants, clocks and
-# copies of an input port or its inverse are left out, since such a net may
-# be driven far away, for the state SRAM's write select once 700 um from it.
-# Of several nets with one function the one driven by a logic gate is taken
-# ahead of the buffers and delay cells that copy it.
+# Nets of the layout by function, for cones to end on, constants and clocks
+# left out. Of several nets with one function the first by name driven by a
+# logic gate is taken, ahead of the buffers and delay cells that copy it. An
+# input port or its inverse, such as scan_mode, has copies all over the die,
+# and one driven far away gave the state SRAM's write select 700 um of wire,
+# so with the DEF the copy driven nearest the cone's register is taken, and
+# without it none is.
 COPY = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 
 
@@ -345,10 +375,13 @@ def layout_functions(args, directions, functions):
     layout = Netlist(args.layout, directions, functions, assigns=True)
     for left, right in read_assigns(args.layout).items():
         layout.driver.setdefault(left, layout.driver.get(right))
-    skipped = {0, MASK}
+    skipped = {0, MASK} | {leaf(f"port:{name}") for name in layout.ports if name.endswith("clk")}
+    port_copies = set()
     for name, direction in layout.ports.items():
         if direction == "input":
-            skipped |= {leaf(f"port:{name}"), MASK ^ leaf(f"port:{name}")}
+            port_copies |= {leaf(f"port:{name}"), MASK ^ leaf(f"port:{name}")}
+    if not args.def_path:
+        skipped |= port_copies
     found = {}
     for net, source in sorted(layout.driver.items(), key=lambda item: item[0]):
         if source is None or source[0] != "cell" or layout.kind(source[1]) != "logic":
@@ -357,9 +390,22 @@ def layout_functions(args, directions, functions):
         if signature in skipped:
             continue
         copy = bool(COPY.search(layout.instances[source[1]][0]))
-        if signature not in found or (found[signature][0] and not copy):
-            found[signature] = (copy, f"pin {source[1]}/{source[2]}")
-    return {signature: spec for signature, (copy, spec) in found.items()}
+        found.setdefault(signature, []).append((copy, net, source[1], f"pin {source[1]}/{source[2]}"))
+    return {signature: (sorted(candidates), signature in port_copies) for signature, candidates in found.items()}
+
+
+# Cell origins of a DEF's components, in DEF units
+def def_places(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    places = {}
+    for entry in text[start:end].split(";")[1:]:
+        found = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         entry, flags=re.S)
+        if found:
+            places[found.group(1).replace("\\", "")] = (int(found.group(2)), int(found.group(3)))
+    return places
 
 
 # Every register input, clock and scan pins aside, and every output but the

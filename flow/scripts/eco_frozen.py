@@ -51,8 +51,10 @@ FIX_REASON = ("The ECO takes out the gates of the changed cones that no longer d
               "with their hold cells and antenna diodes, and hangs each new register on a leaf of "
               "its receive tree. Every other cell keeps its place, and the trees their cells.")
 
-# Fill, taps and decaps are placed anew around the ECO's cells
-PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_\d+$")
+# Fill, taps and decaps are placed anew around the ECO's cells. Sign-off's
+# placement check leaves antenna diodes out too, and fails a listed diode
+# as a name that matches no change.
+PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode)_\d+$")
 FLOP     = re.compile(r"__(s?e?df|dl)[a-z]*_\d+$")
 
 

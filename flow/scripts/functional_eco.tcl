@@ -905,7 +905,19 @@ source $::env(FLOW_SCRIPTS)/pre_grt_hook.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 route_touched placed $::env(ECO_REPORTS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# With ECO_FILLED_EXTRACTION set, the wires are extracted with the fill
+# cells in place, as at the end and at sign-off. A rerouted net read 0.3 ps
+# over the final slew margin only once the fill was in.
+set filled [expr {[info exists ::env(ECO_FILLED_EXTRACTION)] && $::env(ECO_FILLED_EXTRACTION) eq "1"}]
+proc extract_routed { } {
+  global filled
+  if { $filled } {
+    filler_placement $::env(FILL_CELLS)
+  }
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+extract_routed
 report_changed "routed"
 
 # Further repair on the extracted wires, where a slew limit is broken or a
@@ -927,11 +939,17 @@ proc changed_misses { } {
 # The new wires of a pass are known only once routed and extracted, so up to
 # four passes are made
 for { set pass 1 } { $pass <= 4 && [changed_misses] > 0 } { incr pass } {
+  if { $filled } {
+    remove_fillers
+  }
   global_route -start_incremental
   puts "eco: repair $pass on extracted wires changed [repair_changed 1] cells"
   route_touched repair$pass $::env(ECO_REPORTS)
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_routed
   report_changed "routed after repair $pass"
+}
+if { $filled } {
+  remove_fillers
 }
 puts "eco: [dict size $rerouted] nets routed, [expr {[dict size $added] - [llength $eco_gates] - [llength $new_registers]}] cells added by repair"
 
