@@ -7,7 +7,7 @@ Clatskanie-FRER design review
 =============================
 
 Each row below is a failing case found by the review of the plan (R1 to R11),
-by the review of its fixes (S1 to S3), by a later run (F1), by the two
+by the review of its fixes (S1 to S3), by later runs and probes (F1 to F3), by the two
 reviews of the rules changed after the first full pass (C1 to C14) or by the
 review of the rule for several ports under buffer pressure (P1 to P7), with
 its severity, the fix and the test or run that covers it. "Not built" marks a
@@ -206,6 +206,44 @@ test that does not exist.
        covers ports 0 to 3, ports 0 and 2 dropping at the same word of a
        frame, and ports 1 and 3 dropping three words apart
        (``make power-link-drop-timing`` on the power ECO layout).
+   * - F2
+     - The receive FIFO wrote ``memory[wr_bin]`` while its write flag was
+       set. A link drop clears ``wr_bin`` asynchronously, and the front end's
+       write flag is another flop on the same reset. With the reset at the
+       pointer before a write edge and at the flag after it, a frame's last
+       word landed in entry 0 over the word before it, which the lane could
+       still read, and the frame was delivered 8 bytes short with no error.
+     - serious
+     - Release 1.4. The storage takes its write address and full flag from
+       flops without a reset (section 7.3), so a drop changes only the
+       published pointer. The front end's packing registers have the same
+       kind of write but hold nothing that outlives the drop.
+     - ``make fix-fifo-drop``: the FIFO alone, the reset 0.2 ns before a
+       write edge and the flag 0.3 ns after it, at every pointer value with
+       three words unread and with the FIFO full. Release 1.2's FIFO fails
+       14 of 16 cases and the mended one passes. ``make
+       fix-link-drop-timing`` adds steps at a frame's last FIFO word, at
+       each entry and on every port.
+   * - F3
+     - The age sweep ran only while ``RCVY_TIMEOUT`` was non-zero, and the
+       age is taken modulo 4096 ticks. An entry idle for 4096 ticks or more
+       with the timeout off looked young once the timeout was turned on, so
+       a restarted stream lost frames as rogues for up to about 950 ticks.
+     - serious
+     - Release 1.4. The sweep runs whatever the timeout, and sets the stamp
+       of an entry whose age has reached 2048 ticks back to that age, so the
+       age stays below 3072 and never wraps. It skips the slot's handle only
+       when that frame passed, since a discard leaves the word it read. The
+       decision's logic is as before (section 4.4).
+     - ``+test=recovery +after_idle``, which after the recovery checks runs,
+       each from a chip reset, handles 200 to 207 idle 4,146 ticks with the
+       timeout off and then 16 frames each, and two groups of streams behind
+       and ahead of the sweep when the timeout is turned on. On release 1.2
+       it discards 64 of the 128 frames as rogues; run alone, the second
+       part counts no reset there. The mended RTL passes.
+       No run keeps a handle discarded in the sweep's own slot for 2048
+       ticks, so the sweep's visit of a discarded frame's entry is not
+       covered.
    * - C1
      - Section 2.4 still gave three write-pointer stages against four in
        sections 7.1 and 7.3. Built with three, a pointer captured at edge k

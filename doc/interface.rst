@@ -847,9 +847,10 @@ address or resource, or states that their order is free.
        over the preemptable frame, the preemptable frame is picked instead
        (specification, section 5.2).
    * - Age sweep and a frame on one handle in one slot
-     - The frame's decision is written and the sweep leaves that handle alone
-       in that slot. The sweep visits it again 256 slots (1024 cycles)
-       later. A frame picked in the slot after a sweep that marked its handle
+     - The frame's decision is written. If the frame passed, the sweep leaves
+       that handle alone in that slot and visits it again 256 slots (1024
+       cycles) later; a discarded frame leaves the word that the sweep read,
+       which the sweep then writes as usual. A frame picked in the slot after a sweep that marked its handle
        sees the mark and is taken as the stream's first.
    * - Age sweep and a landing ``STREAM_RESET`` on one handle in one slot
      - The sweep leaves the handle alone and the reset clears it. Nothing is

@@ -12,8 +12,8 @@ from four gigabit ring ports, checks and reassembles their fragments, stores
 whole frames and forwards each stream once, in order, on one 64-bit output.
 Each port delivers 16-bit PCS data on a 62.5 MHz receive clock of its own,
 and the core runs at 78.125 MHz. The block is one flat level, ``frer``, in
-sky130hd, with ten SRAM macros and 55,264 standard cells after synthesis
-(release run of commit ca2e97c), against the 37,000 planned. Its pins,
+sky130hd, with ten SRAM macros and 56,016 standard cells after synthesis
+(release 1.4, sign-off run of commit b49dc79), against the 37,000 planned. Its pins,
 registers and cycle behaviour are given in Clatskanie-FRER interfaces.
 
 
@@ -198,7 +198,8 @@ The FIFO write side runs on the receive clock and is reset by the receive
 reset. The read side runs on the lane's gated core clock and is reset by the
 core reset only. The write pointer crosses into the core through four
 stages, and the read pointer into the receive domain through two. The data
-array has no reset. If the FIFO were full when a word must be written, the
+array, its write address and the read-pointer synchronizer have no reset
+(section 7.3). If the FIFO were full when a word must be written, the
 word would be lost and the frame ended with an error word once there is room,
 but the depth is chosen so that this does not happen (section 12).
 
@@ -312,8 +313,10 @@ carries at most one picked frame and one step of the age sweep, as below.
    * - 3
      - Decision to the arbiter. A pass enters the decided queue and a
        discard releases the frame's pages unsent.
-     - State word written on port 0 with ``take_any`` set, if the entry is
-       valid, expired and not yet marked, and its handle is not the frame's.
+     - State word written on port 0, if the entry is valid, it is not the
+       entry of a frame that passed in this slot, and it has expired with the
+       timeout on or reached an age of 2048 ticks. An expiry sets
+       ``take_any``, and an old stamp is set back (section 4.4).
 
 A stream's history update is therefore fixed at two cycles, from the read in
 cycle 0 to the write in cycle 2, and the decision is known 3 cycles after the
@@ -322,9 +325,9 @@ cycle 0 of the next slot at the earliest, after the write, so no bypass is
 needed and back-to-back frames of one stream keep one decision per slot. No
 address is read on one SRAM port and written on the other in the same cycle,
 and the sweep never overwrites a frame's update, because it skips the handle
-of the slot's frame.
-A discard writes the old state back, so the write enables depend only on the
-stage and not on the decision.
+of a frame that passed in its slot. A discard writes the old state back, so
+the write enables depend only on the stage and not on the decision, and the
+word that the sweep read stays valid.
 
 4.3 Vector recovery
 -------------------
@@ -358,12 +361,22 @@ its R-tag kept and counts in ``RCVY_TAGLESS``.
 A prescaler counts ``TICK_PRESCALE`` + 1 core cycles per tick, and a 12-bit
 counter ``now`` counts ticks. The age of an entry is (now - stamp) modulo
 4096, and it has expired when its age is at least ``RCVY_TIMEOUT`` (1 to
-2047, while 0 turns the timeout off). The sweep visits one handle per slot,
-in order, and marks an expired valid entry with ``take_any``, which counts
-once in ``RCVY_RESETS``. A whole sweep takes 256 slots, or 1024 core
-cycles. A tick is at least one core cycle, so an entry is found at an age of
-at most 2047 + 1024 = 3071 ticks, below the 4096 at which its age would wrap
-and look young again.
+2047, while 0 turns the timeout off).
+
+The sweep visits one handle per slot, in order, whether the timeout is on or
+off. While the timeout is on, it marks an expired valid entry with
+``take_any``, which counts once in ``RCVY_RESETS``. A valid entry whose age
+has reached 2048 ticks, more than any timeout, gets its stamp set back to
+now - 2048. The sweep skips only the handle of a frame that passed in its
+slot, which leaves that entry's age at 0. A whole sweep takes 256 slots, or
+1024 core cycles, and a tick is at least one core cycle, so an entry is
+visited again before its age passes 2048 + 1023 = 3071 ticks. Its
+age therefore never reaches the 4096 at which it would wrap and look young
+again: an entry younger than 2048 ticks holds its true age, and an older one
+an age of 2048 to 3071. Whatever the timeout held before, an entry that has
+had no passed frame for ``RCVY_TIMEOUT`` ticks is found expired at its next
+frame once the timeout is on, and by the sweep within 1024 core cycles of
+the later of its expiry and the write that turned the timeout on.
 
 4.5 Stream reset
 ----------------
@@ -600,9 +613,20 @@ contents are qualified by a valid bit carry no reset.
 ----------------------------
 
 A receive clock stops when its link is lost. The receive reset of the port
-clears its whole receive domain, the FIFO write pointer and its read-pointer
-synchronizer included, even while ``rxN_clk`` is stopped, so no receive state
-survives a half-finished update.
+clears its receive domain, the FIFO write pointer included, even while
+``rxN_clk`` is stopped, so no receive state survives a half-finished update.
+
+The reset can reach the write pointer just before a write edge and the front
+end's write flag just after it. The FIFO's storage therefore takes its write
+address and full flag from flops without a reset, which change only on a
+clock edge, so the word of that edge lands in its own free entry or is not
+written, and no word that the core may still read changes. The write address
+equals the binary write pointer and takes it up again on every edge without a
+write, which while the reset is held is every edge. The read-pointer
+synchronizer has no reset either and follows the read pointer whenever
+``rxN_clk`` runs. The front end's packing registers have no reset and are
+written at positions held in reset flops, but a drop closes every open frame,
+and each position is written again before a new frame uses it.
 
 The core side of the port takes no asynchronous link reset. The raw
 condition sets the first stage of the lane's three-stage link-down

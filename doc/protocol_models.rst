@@ -256,7 +256,11 @@ The items below are not checked by either model.
   unsent words. The arbiter picks any eligible frame.
 * Frames without an R-tag or without a lookup hit, and all counters.
 * ``HIST_LEN`` other than 3 and 2, changes of ``HIST_LEN``,
-  ``TICK_PRESCALE`` or ``RCVY_TIMEOUT`` at run time, and ``RCVY_TIMEOUT`` = 0.
+  ``TICK_PRESCALE`` or ``RCVY_TIMEOUT`` at run time, and ``RCVY_TIMEOUT`` = 0,
+  with the stamp of an idle entry set back to an age of 2048 ticks, which
+  only these make matter (specification, section 4.4). The bench's
+  recovery run with ``+after_idle`` covers a timeout turned on after a long
+  idle.
 * More than one tick per slot (``TICK_PRESCALE`` below 3). The bound on the
   stamp age in section 4, item 6, is argued for that case and not checked.
 * A second committed frame per port in the path model. That model had 8.3
@@ -282,7 +286,10 @@ reason. The models rest on them, and each belongs in the specification.
    taken in cycle 3 can vouch for a word that was read before the slot's
    frame first wrote the entry (case 6.5).
 2. The sweep skips the handle of the slot's frame and the handle of a stream
-   reset that lands in that slot.
+   reset that lands in that slot. From release 1.4 the RTL skips the slot's
+   frame only when it passes, since a discard writes back the word that the
+   sweep read. The pipeline model keeps the earlier rule and was not run
+   again on this one.
 3. A frame's valid bit can be taken in cycle 0, 1 or 2 with the same result,
    because valid bits change only in cycle 2 (frame write) and cycle 3
    (stream reset).

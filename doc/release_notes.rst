@@ -6,10 +6,12 @@
 Clatskanie-FRER release notes
 ================================
 
-Release 1.3 (sections 13 to 16 for its first power ECO, 17 to 19 for its
-second) follows release 1.2 (sections 9 to 12), which replaced release 1.1
-(sections 5 to 8), which replaced release 1.0 (sections 1 to 4). Release 1.3
-is not signed off (section 19), so release 1.2 stays the signed-off release.
+Release 1.4 (sections 20 to 23) mends two faults of the RTL on release
+1.3's layout. Release 1.3 (sections 13 to 16 for its first power ECO, 17 to
+19 for its second) follows release 1.2 (sections 9 to 12), which replaced
+release 1.1 (sections 5 to 8), which replaced release 1.0 (sections 1 to 4).
+Releases 1.3 and 1.4 are not signed off (sections 19 and 23), so release 1.2
+stays the signed-off release.
 
 1 Release 1.0
 =============
@@ -562,4 +564,71 @@ margins; the merged-net slew estimate keeps 98 hold cells that may not need
 it; the frozen table lists removed cells only and counts the resized ones;
 the padding record's re-implementation settings were not built; seven
 ``scan_out`` bits are unknown after reset on the routed netlist.
+
+20 Release 1.4
+==============
+
+Release 1.4 of the ``frer`` block is the FIFO and recovery ECO of commit
+b49dc79 on the routed database of release 1.3's second power ECO (DEF
+md5 7033f6f9), built by ``make fix-eco`` to
+``build/fix_eco/layout/frer.{def,gds,v}`` (DEF md5 4a5bdc0b). The RTL,
+bench and description of release 1.2 and their patches stay as they are;
+the mends and their tests are the patches ``eco/fix_rtl.patch``,
+``eco/fix_tb.patch`` and ``eco/fix_design.patch``.
+
+21 Changes in 1.4
+=================
+
+- Receive FIFO (design review, F2). A link drop could move the FIFO write
+  of a frame's last word onto the word before it, which the lane still
+  read, and the frame was delivered 8 bytes short. The storage now takes
+  its write address and full flag from flops without a reset
+  (specification, sections 2.4 and 7.3; reset and clock-stop note,
+  section 1).
+- Recovery timeout (design review, F3). With ``RCVY_TIMEOUT`` at 0 the age
+  sweep stopped, and an entry idle for 4,096 ticks or more looked young
+  once the timeout was turned on, so a restarted stream lost frames as
+  rogues. The sweep now runs whatever the timeout, and sets the stamp of an
+  entry aged 2048 ticks or more back to that age (specification, section
+  4.4). The decision's logic is unchanged.
+- Tests: the FIFO alone with the reset ahead of a write edge and the flag
+  after it (``make fix-fifo-drop``), the bench's recovery run with
+  ``+after_idle``, and link-drop steps at a frame's last FIFO word at each
+  write pointer. Each fails on release 1.2's RTL or release 1.3's layout
+  and passes on release 1.4 (``runs/fix_eco.rst``).
+- The ECO stage ends a cone on any net of the layout with the same
+  function, legalizes its cells from their start, starts a cell on an SRAM
+  pin at the pin and a start inside an SRAM at its edge, and repairs slews
+  with the scan controls free. Release 1.2 and 1.3 rebuild as before.
+
+22 Sign-off of 1.4
+==================
+
+``signoff run signoff/frer_fix.toml --record`` on the layout of ``make
+fix-eco`` at commit b49dc79, in the working checkout (``runs/fix_eco.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS frer_fix: 31 passed; not applicable: levels, faults, record
+
+Worst setup is +0.143 ns (func, ss_100C_1v60) and worst hold +0.024 ns
+(shift, ff_n40C_1v95). The frozen table, FIFO test, scan shift, four-state
+reset, hand-off (14 of 14) and link-drop (44 of 44 runs, 10 at each corner at a frame's last word) checks pass. The
+bench passes 12 of 12 runs on the mended copies.
+
+23 Open items of 1.4
+====================
+
+The project's clock report reads the core tree's insertion delay at
+ss_100C_1v60 as 3.508 ns against 3.5 ns (``power_core_tree_insertion``), as
+on release 1.3, whose core tree the ECO keeps. Release 1.4 is therefore not
+signed off, and release 1.2 stays the signed-off release.
+``buffer_pressure_several_ports`` stays open as in 1.2.
+
+Known weaknesses: the figures come from the working checkout, and no fresh
+clone rebuilt release 1.4's layout; no bench run keeps a stream discarded in
+the sweep's own slot for 2048 ticks; the pipeline protocol model keeps the
+sweep's earlier rule and was not run again; the FIFO test runs at RTL, and
+the link-drop run's last-word steps show a fault mostly as unknown outputs
+and step express frames only.
 

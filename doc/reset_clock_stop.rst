@@ -35,8 +35,17 @@ The table below lists the reset of each domain and what it clears.
      - The register port handshake. ``reg_ack`` stays low.
    * - Receive, port N
      - ``chip_rst_n`` low or ``link_up[N]`` low
-     - The front end and the write side of the receive FIFO, including its
-       read-pointer synchronizer. Held while ``rxN_clk`` is stopped.
+     - The front end and the receive FIFO's write pointer. Held while
+       ``rxN_clk`` is stopped.
+
+The FIFO's storage, its write address and its read-pointer synchronizer have
+no reset. The reset can reach the write pointer just before a write edge and
+the front end's write flag just after it, so the storage takes its address
+and full flag from these flops, which change only on a clock edge. The word
+of that edge then lands in its own free entry or is not written, and no word
+that the core may still read changes. The write address takes the cleared
+pointer up on the first edge without a write, and the synchronizer follows
+the read pointer whenever ``rxN_clk`` runs.
 
 No interface takes a transfer while the logic behind it is in reset. After
 ``chip_rst_n`` rises, a register request that is already present is served
@@ -53,6 +62,8 @@ already stopped.
 When ``link_up[N]`` falls:
 
 1. The receive domain of port N is reset at once, with or without a clock.
+   A FIFO word whose write edge meets the drop is stored in its own entry
+   or not at all (section 1).
 2. The core lane of port N sees the drop within three core cycles. The
    first stage of its link-down synchronizer is set asynchronously, and two
    more stages resolve the event before the lane uses it. The FIFO's
@@ -93,8 +104,8 @@ The table below gives how long each step takes.
      - second ``mgmt_clk`` edge
 
 Frames of port N that were complete before the drop stay in the buffer and
-are sent in their turn. The other ports, the lookup interface, the output and
-the register port do not stall. From release 1.2 the arbiter ranks a port
+are sent whole in their turn. The other ports, the lookup interface, the
+output and the register port do not stall. From release 1.2 the arbiter ranks a port
 under buffer pressure while it is receiving (specification, section 5.2). A
 port whose link drops stops counting as receiving 24 core cycles after its
 open frames are discarded, so it loses its rank then, while its priority and

@@ -62,3 +62,14 @@ release13b,ca2e97c from a fresh clone,signoff,0.188,,0.028,0,0,844103,make signo
 power_link_drop13b,ca2e97c from a fresh clone,netlist timing run,,,,,,,make power-link-drop-timing; 24 of 24 runs pass (ports 0 to 3; ports 0 and 2; ports 1 and 3 lag -3; both kinds; both corners)
 power_handoff13b,layout of the ca2e97c clone,handoff,,,,,,,make -o eco handoff-compare handoff-figures; 14 of 14 views; models within 11.1 ps at ss_100C_1v60
 ci20,ca2e97c from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside the release build; 10 passed 0 failed; 14 min
+fix_eco_run1,working copy after f24b559,fix eco,,,,,,,stopped: whole cones spread at density 0.7 moved the FIFO write selects a median 70 um (up to 982 um)
+fix_eco_run2,working copy after f24b559,fix eco,-1.76,,,,0,,failed: history SRAM data paths; the recovery decision's whole cone rebuilt away from its SRAMs
+fix_eco_run3,working copy after f24b559,fix eco,-2.44,,,,0,,stopped: old mark at the decision adds a gate on a path with +0.03 ns in the stage's extraction
+fix_eco_run4,working copy after f24b559,fix eco,-0.68,,,,0,,failed: state SRAM write select; a cell took the SRAM's origin 480 um from its pin
+fix_eco_run5,working copy after f24b559,fix eco,-0.34,,,,0,,failed: a reused inverted scan_mode net driven 700 um away
+fix_eco_run6,f24b559,fix eco,0.05,,0.28,,0,,passed the stage (DEF 5a6d8c9a); sign-off FAIL on electrical (1.17 ns slew on an inverted scan_mode net) and frozen (5 diode names)
+fix_eco_run7,working copy after f24b559,fix eco,-0.08,,,,0,,failed: scan controls free during repair added 1186 cells
+fix_eco_run8,working copy after f24b559,fix eco,0.07,,,,0,,failed: a rerouted net 0.3 ps over the final slew margin once the fill was placed
+fix_eco_run9,b49dc79,fix eco,0.12,,0.28,,0,,passed; DEF 4a5bdc0b; 1487 gates and 36 registers added; 592 cells added by repair; 4029 nets routed
+verify_clone_f24b559,f24b559 from a fresh clone,make fix-eco,,,,,,,releases 1.1/1.2/1.3 rebuilt byte for byte (b26a084b 06d758f4 7033f6f9); stopped before the fix stage
+ci_fix,b49dc79 from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside other runs; 12 passed 0 failed; 22 min

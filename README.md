@@ -22,90 +22,93 @@ and the release notes in `doc/release_notes.rst`.
 
 ## Status
 
-Release 1.3 takes back power and area that sign-off does not need, as a
-post-route ECO on the routed database of release 1.2. The RTL, constraints,
-testbench, design description and patches of release 1.2 stay as they are,
-and `make` rebuilds release 1.1 (ECO-stage DEF b26a084b) and release 1.2
-(ECO DEF 06d758f4) byte for byte. The power ECO (`make power-eco`,
-`flow/scripts/power_eco.tcl`) starts from the release 1.2 ECO database and
-writes `build/power_eco/layout/frer.{def,gds,v}` (DEF md5 7033f6f9). It took out 837 hold cells, gave 182 of the kept ones a
-shorter delay cell and gave 8,673 gates a smaller size in place. It times
-every change on parasitics extracted as sign-off extracts them, in both
-modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with margins measured
-against sign-off, keeps the clock and reset distributions as they are, and
-cures the antennas of its routes before timing is read
-(`runs/power_eco2.rst`). The first power ECO of commit c855fd9 missed the
-cell-area goal by 426 um2 (`runs/power_eco.rst`,
-`runs/signoff_release13.rst`). The census that set the goals is in
-`runs/power_census.rst`, `runs/power_hold_census.rst` and
-`runs/power_padding.rst`. `signoff/frer.toml` judges release 1.1,
-`signoff/frer_eco.toml` release 1.2 and `signoff/frer_power.toml` the power
-ECO layout, all with the same limits.
+Release 1.4 mends two faults of the RTL of release 1.2, which release 1.3
+uses unchanged, as an ECO on release 1.3's routed database (design review,
+F2 and F3). A link drop could move the receive FIFO's write of a frame's
+last word onto the word before it, so that the frame was delivered 8 bytes
+short, and a recovery timeout turned on after a long idle left stale
+entries looking young, so that restarted streams lost frames as rogues.
+The mends and their tests are the patches `eco/fix_rtl.patch`,
+`eco/fix_tb.patch` and `eco/fix_design.patch`, applied after release 1.2's.
+`make fix-eco` (`flow/fix_eco.mk`) rebuilds the cones that changed on the
+power ECO database of release 1.3 and writes
+`build/fix_eco/layout/frer.{def,gds,v}` (DEF md5 4a5bdc0b); its run record is
+`runs/fix_eco.rst`. `signoff/frer_fix.toml` judges it with the
+specification's limits. `make` still rebuilds release 1.1 (ECO-stage DEF
+b26a084b), release 1.2 (06d758f4) and release 1.3 (7033f6f9).
 
-Verdicts, from `make signoff` in a fresh clone of commit ca2e97c with an
-empty build folder (`runs/signoff_release13b.rst`):
+Verdict of `signoff run signoff/frer_fix.toml --record` on the layout of
+`make fix-eco` at commit b49dc79, in the working checkout
+(`runs/fix_eco.rst`): **SIGNOFF PASS frer_fix, 31 passed** (goals 20 of 20,
+among them 2,113 cells added and 6,621 nets rerouted against at most 6,792
+and 11,320). The project's frozen table, FIFO test, scan shift, four-state
+reset, link-drop (44 of 44 runs) and hand-off (14 of 14) checks pass.
 
-- `signoff/frer.toml` on release 1.1 rebuilt (ECO-stage DEF b26a084b):
-  SIGNOFF PASS, 30 passed. (The run of this configuration in the release run
-  of c855fd9 ended with that session before its verdict.)
-- `signoff/frer_eco.toml` on release 1.2 rebuilt (ECO DEF 06d758f4):
-  SIGNOFF PASS, 31 passed.
-- `signoff/frer_power.toml` on the power ECO layout (DEF 7033f6f9): SIGNOFF
-  PASS, 31 passed, all three goals met (cell area 844,103 um2, power
-  160.98 mW, hold cells 646). `signoff run signoff/frer_power.toml --release`
-  in the same clone: SIGNOFF PASS, 32 passed, with `lock` and `record`.
-
-Release 1.3 is nevertheless **not signed off**: the project's clock report
-on the power ECO layout reads the core tree's insertion delay at
-ss_100C_1v60 as 3.505 ns against the specification's 3.5 ns
-(`power_core_tree_insertion` in `signoff/pending`), and `make signoff`
-failed for it. Every other project check passed. Release 1.2 (commit
-3ce169d) stays the signed-off release. The repository holds no release
-tags; the release notes name each release by its commit.
+Release 1.4 is **not signed off**: the project's clock report reads the
+core tree's insertion delay at ss_100C_1v60 as 3.508 ns against the
+specification's 3.5 ns, as on release 1.3 (3.505 ns), whose core tree the
+ECO keeps (`power_core_tree_insertion` in `signoff/pending`). Release 1.2
+(commit 3ce169d) stays the signed-off release. The repository holds no
+release tags; the release notes name each release by its commit.
 
 ## Targets and measured results
 
 The table gives each target of the specification, of the sign-off limits and
-of the ECO's goals against its measured figure on the power ECO layout, on
-the first power ECO's layout (release run of c855fd9) and on release 1.2
-(ECO DEF 06d758f4). "Release run" is `make signoff` in a fresh clone of
-commit ca2e97c with `--record` (`runs/signoff_release13b.rst`), which judged
-both release 1.2 and the power ECO layout; the first ECO's figures come from
-the release run of c855fd9 (`runs/signoff_release13.rst`). Slack figures are
-sign-off's worst checks per mode and corner. The SRAMs have typical timing
-views only, so paths through them and their power are estimates.
+of the ECOs' goals against its measured figure on release 1.4's layout (the
+FIFO and recovery ECO) and on release 1.3's (the second power ECO). Release
+1.4's figures come from its sign-off run with `--record`, `make
+fix-clock-report`, `make fix-link-drop-timing`'s runs and `make fix-handoff`
+in the working checkout at commit b49dc79 (`runs/fix_eco.rst`); release
+1.3's from the release run of ca2e97c (`runs/signoff_release13b.rst`).
+Slack figures are sign-off's worst checks per mode and corner. The SRAMs
+have typical timing views only, so paths through them and their power are
+estimates.
 
-| Target | Limit or goal | Power ECO layout | First power ECO | Release 1.2 | Run, commit | State |
-|---|---|---|---|---|---|---|
-| Sign-off of the power ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 passed; release bars 32 passed | SIGNOFF FAIL (goals) |  | Release run, ca2e97c | closed |
-| Sign-off of release 1.2 and 1.1 rebuilt | SIGNOFF PASS |  |  | frer_eco PASS 31 passed; frer PASS 30 passed | Release run, ca2e97c | closed |
-| Power at the workload (tt_025C_1v80) | at most 161.26 mW (goal) | 160.98 mW | 161.02 mW | 161.54 mW | Release run, ca2e97c | closed |
-| Power: SRAMs (estimate), clock trees, registers, clock gates | none | 77.69, 29.92, 44.64, 0.10 mW | 77.69, 29.92, 44.64, 0.10 mW | 77.69, 29.90, 44.66, 0.10 mW | `make power-groups` on the release run, ca2e97c | closed |
-| Power: hold cells, other delay cells, buffers and inverters, other gates | none | 0.180, 0.027, 6.431, 1.988 mW | 0.192, 0.031, 6.456, 1.996 mW | 0.311, 0.033, 6.811, 2.032 mW | `make power-groups` on the release run, ca2e97c | closed |
-| Hold cells (`make power-hold-cells`) | at most 757 (goal) | 646 | 743 | 1,483 | Release run, ca2e97c | closed |
-| Cell area | at most 845,574 um2 (goal) | 844,103 um2 | 846,000 um2 | 869,491 um2 | Release run, ca2e97c | closed |
-| Standard cells after synthesis | about 37,000 (planned) | 55,264 | 55,264 | 55,264 | Release run, ca2e97c | missed |
-| Placed cells, utilization | at most 111,000 logic cells (`size`) | 81,116, 49.26 % | 81,450, 49.29 % | 81,952, 49.61 % | Release run, ca2e97c | closed |
-| Cells removed, resized, added, moved | within the frozen table | 837, 8,855, 0, 0 | 740, 8,396, 228, 0 |  | Release run, ca2e97c | closed |
-| Nets rerouted | none | 18,773 | 17,645 |  | Stage log, ca2e97c | closed |
-| Setup, func, ss / tt / ff | at least 0 | +0.188 / +3.305 / +3.578 ns | +0.442 / +3.303 / +3.577 ns | +0.410 / +3.233 / +3.531 ns | Release run, ca2e97c | closed |
-| Hold, func, ss / tt / ff | at least 0 | +0.265 / +0.068 / +0.028 ns | +0.429 / +0.132 / +0.072 ns | +0.464 / +0.223 / +0.129 ns | Release run, ca2e97c | closed |
-| Recovery, func, ss / tt / ff | at least 0 | +2.665 / +4.406 / +5.116 ns | +1.803 / +3.990 / +4.865 ns | +2.669 / +4.408 / +5.116 ns | Release run, ca2e97c | closed |
-| Removal, func, ss / tt / ff | at least 0 | +0.427 / +0.224 / +0.143 ns | +0.386 / +0.203 / +0.127 ns | +0.429 / +0.225 / +0.143 ns | Release run, ca2e97c | closed |
-| Setup, shift, ss / tt / ff | at least 0 | +12.266 / +15.368 / +16.591 ns | +11.880 / +15.175 / +16.474 ns | +12.395 / +15.415 / +16.614 ns | Release run, ca2e97c | closed |
-| Hold, shift, ss / tt / ff | at least 0 | +0.343 / +0.049 / +0.030 ns | +0.429 / +0.063 / +0.056 ns | +0.464 / +0.223 / +0.126 ns | Release run, ca2e97c | closed |
-| Core tree at ss_100C_1v60 | insertion at most 3.5 ns, skew at most 0.6 ns | 3.505 ns, 0.462 ns (ff_n40C_1v95: 1.349, 0.196 ns) | 3.478 ns, 0.447 ns | 3.497 ns, 0.460 ns | `make power-clock-report` in the release run, ca2e97c | open |
-| Receive trees at ss_100C_1v60 | at most 3.0 ns, 0.5 ns | 1.601 to 2.052 ns, at most 0.114 ns | 1.601 to 2.036 ns, at most 0.114 ns | 1.600 to 2.035 ns, at most 0.112 ns | `make power-clock-report` in the release run, ca2e97c | closed |
-| Static IR drop | at most 3 % | 0.021 % | 0.021 % | 0.022 % | Release run, ca2e97c | closed |
-| Routing, DRC, LVS, antennas | clean | 0 violations, DRC and LVS clean | clean | clean | Release run, ca2e97c | closed |
-| Equivalence with the patched RTL | equal | pass (`equiv`) | pass | pass | Release run, ca2e97c | closed |
-| Throughput, workload at full offered load | output busy at most 79.9 %, 0 frames dropped | 49.69 % busy, 0 dropped | same | same | Release run, ca2e97c | closed |
-| Scan shift, 8 chains | flush passes | pass, 1871 shifts | pass | pass | `make power-scan-flush`, ca2e97c | closed |
-| Four-state reset check, routed netlist | no control output unknown | pass; `scan_out` reported as test data | pass | pass (RTL) | `make power-reset-check`, ca2e97c | closed |
-| Link-drop timing, every port and two pairs | pass | pass, 24 of 24 runs (ports 0 to 3, ports 0 and 2, ports 1 and 3 three words apart; both kinds, both corners) | 20 of 20 | 8 of 8 (ports 0 and 3) | `make power-link-drop-timing`, ca2e97c | closed |
-| Hand-off views | check passes | pass, 14 of 14; models within 11.1 ps (ss), 6.0 ps (tt), 2.7 ps (ff) | 14 of 14, within 11.1 ps | 14 of 14, within 11.4 ps | `make handoff-compare` on the release run's layout, ca2e97c | closed |
+| Target | Limit or goal | Release 1.4 | Release 1.3 | Run, commit | State |
+|---|---|---|---|---|---|
+| Sign-off of the FIFO and recovery ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 passed, goals 20 of 20 |  | Sign-off run, b49dc79 | closed |
+| Sign-off of releases 1.3, 1.2 and 1.1 rebuilt | SIGNOFF PASS |  | frer_power PASS 31 passed, release bars 32; frer_eco PASS 31; frer PASS 30 | Release run, ca2e97c | closed |
+| Receive FIFO across a link drop (`make fix-fifo-drop`) | no readable entry changed | pass, 16 of 16 drops | fails 14 of 16 (release 1.2's FIFO) | FIFO test, b49dc79 | closed |
+| Recovery timeout turned on after a long idle (bench, recovery run) | every restarted frame passes | 128 of 128 and 24 of 24 frames, 8 and 16 resets | 64 of 128 discarded as rogues (release 1.2's RTL) | `make fix-sim`, `make fix-sim-before`, b49dc79 | closed |
+| Bench on the patched copies | pass | 12 of 12 runs | 11 of 12 on release 1.2's RTL with the new bench | `make fix-sim`, b49dc79 | closed |
+| Link-drop timing, every port, two pairs, last FIFO word at pointers 0 to 3 | pass | pass, 44 of 44 runs (22 at each corner, 10 of them at a frame's last word) | 24 of 24 without the last-word steps; 6 of 20 last-word runs failed (parasitics from placement) | Link-drop runs, b49dc79 | closed |
+| Power at the workload (tt_025C_1v80) | none (release 1.3's goal at most 161.26 mW) | 161.22 mW | 160.98 mW | Sign-off run, b49dc79 | closed |
+| Cell area | none (release 1.3's goal at most 845,574 um2) | 846,398 um2 | 844,103 um2 | Sign-off run, b49dc79 | closed |
+| Cells added and nets rerouted by the ECO | at most 6,792 and 11,320 (goals) | 2,113 added (1,874 removed, 9 resized, 2 moved), 6,621 nets rerouted | | Sign-off run, b49dc79 | closed |
+| Standard cells after synthesis | about 37,000 (planned) | 56,016 (placed 81,359, utilization 49.30 %) | 55,264 | Sign-off run, b49dc79 | missed |
+| Setup, func, ss / tt / ff | at least 0 | +0.143 / +2.551 / +3.127 ns | +0.188 / +3.305 / +3.578 ns | Sign-off run, b49dc79 | closed |
+| Hold, func, ss / tt / ff | at least 0 | +0.265 / +0.066 / +0.027 ns | +0.265 / +0.068 / +0.028 ns | Sign-off run, b49dc79 | closed |
+| Recovery, func, ss / tt / ff | at least 0 | +2.665 / +4.406 / +5.116 ns | +2.665 / +4.406 / +5.116 ns | Sign-off run, b49dc79 | closed |
+| Removal, func, ss / tt / ff | at least 0 | +0.427 / +0.224 / +0.143 ns | +0.427 / +0.224 / +0.143 ns | Sign-off run, b49dc79 | closed |
+| Setup, shift, ss / tt / ff | at least 0 | +11.243 / +14.647 / +16.032 ns | +12.266 / +15.368 / +16.591 ns | Sign-off run, b49dc79 | closed |
+| Hold, shift, ss / tt / ff | at least 0 | +0.346 / +0.049 / +0.024 ns | +0.343 / +0.049 / +0.030 ns | Sign-off run, b49dc79 | closed |
+| Core tree at ss_100C_1v60 | insertion at most 3.5 ns, skew at most 0.6 ns | 3.508 ns, 0.462 ns (ff_n40C_1v95: 1.350, 0.196 ns) | 3.505 ns, 0.462 ns | `make fix-clock-report`, b49dc79 | open |
+| Receive trees at ss_100C_1v60 | at most 3.0 ns, 0.5 ns | 1.633 to 2.159 ns, at most 0.200 ns | 1.601 to 2.052 ns, at most 0.114 ns | `make fix-clock-report`, b49dc79 | closed |
+| Routing, DRC, LVS, antennas, IR drop | clean, at most 3 % | 0 router violations, DRC 0, LVS clean, antennas pass, IR drop 0.021 % | clean, 0.021 % | Sign-off run, b49dc79 | closed |
+| Equivalence with the patched RTL | equal | pass (`equiv`) | pass | Sign-off run, b49dc79 | closed |
+| Frozen table against the two DEFs | matches | pass: 1,874 taken out, 2 moved, 36 sinks | pass | `make fix-frozen-check`, b49dc79 | closed |
+| Scan shift, 8 chains | flush passes | pass, 1871 shifts (14,121 flops) | pass | `make fix-scan-flush`, b49dc79 | closed |
+| Four-state reset check, routed netlist | no control output unknown | pass; `scan_out` reported as test data | pass | `make fix-reset-check`, b49dc79 | closed |
+| Hand-off views | check passes | pass, 14 of 14; models within 11.1 ps (ss), 6.0 ps (tt), 2.7 ps (ff) | 14 of 14, within 11.1 ps | `make fix-handoff`, b49dc79 | closed |
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- The receive FIFO's write at a link drop: the storage takes its write
+  address and full flag from flops without a reset. `make fix-fifo-drop`
+  fails 14 of 16 cases on release 1.2's FIFO and passes on the mended one;
+  the link-drop run's new steps at a frame's last FIFO word failed 6 of 20
+  runs on release 1.3's netlist (parasitics from placement) and pass 20 of 20
+  on release 1.4's.
+- The recovery timeout turned on after a long idle: the age sweep runs with
+  the timeout off and sets an old stamp back to an age of 2048 ticks. The
+  bench's recovery run with `+after_idle` discards 64 of 128 restarted
+  frames on release 1.2's RTL and none on release 1.4's; the bench passes 12
+  of 12 runs (`make fix-sim`).
+- The ECO reuses the layout's own nets where a cone's function is unchanged,
+  so the recovery decision keeps its placed logic, and places the new cells
+  by their SRAM pins and outside the SRAMs (`runs/fix_eco.rst`).
 
 Closed in release 1.3:
 
@@ -141,10 +144,11 @@ Closed in release 1.3:
 
 Open, in `signoff/pending`:
 
-- The core tree's insertion delay on the power ECO layout, 3.505 ns against
-  at most 3.5 ns at ss_100C_1v60. The ECO keeps every clock cell's master,
-  but routed 121 clock nets again whose li1 lay near a resized cell; the
-  latest sink's path is not traced (`power_core_tree_insertion`).
+- The core tree's insertion delay, 3.508 ns on release 1.4 and 3.505 ns on
+  release 1.3 against at most 3.5 ns at ss_100C_1v60. The power ECO keeps
+  every clock cell's master, but routed 121 clock nets again whose li1 lay
+  near a resized cell, and the FIFO and recovery ECO keeps the core tree;
+  the latest sink's path is not traced (`power_core_tree_insertion`).
 - Three sets of three ports that a clairvoyant arbitration holds in the
   model may still drop 1 to 3 frames under the ranking of release 1.2. Their
   runs dropped none, but each runs at one timing only
@@ -152,8 +156,35 @@ Open, in `signoff/pending`:
 
 Other deviations and weaknesses:
 
-- The synthesized netlist has 55,264 standard cells against the 37,000
-  planned. The receive FIFO depth, the block's one sizing parameter, is
+- Release 1.4's figures come from `make fix-eco`, its sign-off and the
+  project's checks in the working checkout, with releases 1.1 to 1.3 built
+  from committed files and the FIFO and recovery ECO stage built after its
+  last change (`runs/fix_eco.rst`). A fresh clone of commit f24b559 rebuilt
+  releases 1.1, 1.2 and 1.3 byte for byte (b26a084b, 06d758f4, 7033f6f9);
+  no fresh clone rebuilt release 1.4's layout, and the other three sign-off
+  configurations were not run again in this release.
+- The link-drop runs of release 1.4 read parasitics from the hand-off
+  extraction, which uses sign-off's extractor and rules, not from sign-off's
+  own run (`runs/fix_eco.rst`).
+- No bench run keeps a stream discarded in the age sweep's own slot for
+  2048 ticks, so the sweep's visit of a discarded frame's entry is not
+  covered, and the pipeline protocol model keeps the earlier rule that the
+  sweep skips the slot's handle whatever the decision; it was not run again.
+- The FIFO test at a link drop runs at RTL, where the reset reaches every
+  write-side flop at once; the netlist's reset tree is covered only by the
+  link-drop run. The last-word steps mostly show a fault as unknown outputs
+  after a timing check rather than as a damaged frame, none of them
+  delivered the cut frame whole, and only express frames are stepped there.
+- `flow/fix_eco.mk` repeats the arbiter ECO's recipes for the patched
+  copies, their synthesis, the layout step and the project checks with its
+  own paths, and `eco_cones.py` reads a DEF's components as
+  `eco_frozen.py` does; a shared make function and module were not written,
+  so as to leave the earlier stages' inputs as they were.
+- On release 1.2's RTL the bench's timeout case discards 64 of 128 frames,
+  where the fault's description gave 41 to 45; the case sends its first
+  frames later in the idle time than that description.
+- The synthesized netlist has 56,016 standard cells (release 1.4; 55,264
+  in releases 1.2 and 1.3) against the 37,000 planned. The receive FIFO depth, the block's one sizing parameter, is
   already at its smallest (specification, section 12.1).
 - The saving is small against the block: 161.54 to 160.98 mW (0.56 mW, 0.3 %) and 869,491 to 844,103 um2 of cell area (2.9 %). SRAMs, registers
   and clock trees take about 152 mW, which the ECO keeps.
@@ -198,12 +229,14 @@ Other deviations and weaknesses:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` of release 1.1,
 `design` and `bench` of the arbiter ECO's configuration on the patched
-copies, a read of the power ECO's configuration (`signoff validate`), the
+copies, a read of the power ECO's configuration (`signoff validate`),
+`design` and `bench` of the FIFO and recovery ECO's configuration on its
+patched copies, that ECO's FIFO test at a link drop (`make fix-fifo-drop`), the
 bench with its bound checks (`make sim`), the flow through placement, the
 placed-design and floorplan checks, the equivalence check of the placed
 netlist, `signoff run --early` on the placed DEF and the four-state reset
-check. Its last run took 14 minutes on a fresh clone of commit ca2e97c
-beside a release build (10 passed, 0 failed, with an empty HOME).
+check. Its last run took 22 minutes on a fresh clone of commit b49dc79
+beside other runs (12 passed, 0 failed, with an empty HOME).
 
 | Target | What it does |
 |---|---|
@@ -211,8 +244,12 @@ beside a release build (10 passed, 0 failed, with an empty HOME).
 | `make sim` | The testbench runs in Verilator, with the checks bound into the RTL |
 | `make eco` | Synthesis, floorplan, placement, clock trees, routing, final stage and the ECO stage of release 1.1, to `build/flow/eco/frer.{def,gds,v}` |
 | `make functional-eco` | The patched copies of RTL, bench and description (`eco/`), their synthesis and the functional ECO on the release 1.1 database, to `build/functional_eco/layout/frer.{def,gds,v}` |
-| `make power-eco` (or `make`) | The power ECO on the release 1.2 database, to `build/power_eco/layout/frer.{def,gds,v}` |
-| `make signoff` | All three layouts, the three sign-off configurations two at a time with `--record`, the scan shift check, reset check, clock report and link-drop run on the arbiter ECO layout, and the hold cell count, scan shift check, netlist reset check, clock report and link-drop run (every port and a pair) on the power ECO layout |
+| `make power-eco` | The power ECO on the release 1.2 database, to `build/power_eco/layout/frer.{def,gds,v}` |
+| `make fix-eco` (or `make`) | The copies with the FIFO and recovery mends and their tests (`eco/fix_*.patch`), their synthesis and the ECO on the power ECO database, to `build/fix_eco/layout/frer.{def,gds,v}` |
+| `make signoff` | All four layouts, the four sign-off configurations two at a time with `--record`, the scan shift check, reset check, clock report and link-drop run on the arbiter ECO layout, the hold cell count, frozen table check, scan shift check, netlist reset check, clock report and link-drop run on the power ECO layout, and the frozen table check, FIFO test, scan shift check, netlist reset check, clock report and link-drop run (with the last-word steps) on the FIFO and recovery ECO layout |
+| `make fix-sim`, `make fix-sim-before` | The bench with the new runs on the mended RTL, and on release 1.2's RTL |
+| `make fix-fifo-drop`, `make fix-fifo-drop-before` | The receive FIFO alone with a link drop at each write pointer, on the mended RTL and on release 1.2's |
+| `make fix-frozen-check`, `make fix-frozen`, `make fix-handoff` | The FIFO and recovery ECO's frozen table against the DEFs, its copy into `signoff/`, and its hand-off views in `build/handoff_fix` |
 | `make power-census` | Power by group and unit, setup slack and sizes of every gate, and every hold cell at both corners in both modes, on the release 1.2 layout after `make signoff` |
 | `make power-groups`, `make power-hold-table` | Power by group on the power ECO layout from its sign-off run, and its kept hold cells by census group with their reasons |
 | `make power-hold-cells` | Hold cells of the power ECO layout against the goal of at most 757 |
@@ -225,21 +262,22 @@ beside a release build (10 passed, 0 failed, with an empty HOME).
 | `make reset-check` | Four-state simulation from reset, no control output unknown |
 | `make clock-report` | Insertion delay and skew of every tree at both corners, from sign-off parasitics |
 | `make clock-levels` | Levels, leaf clusters, gate feeds and hold cells of the core tree, at the tree stage and routed |
-| `make link-drop-timing` | Netlist simulation with SDF timing at both corners, `link_up` of each port, and of ports 0 and 2 and ports 1 and 3 at once, stepped across a write edge under express and preemptable frames |
+| `make link-drop-timing` | Netlist simulation with SDF timing at both corners, `link_up` of each port, and of ports 0 and 2 and ports 1 and 3 at once, stepped across a write edge under express and preemptable frames, and of each port across the write of a frame's last word at FIFO write pointers 0 to 3 |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner and standalone SDC in `build/handoff`, checked |
 | `make handoff-compare`, `make handoff-figures` | The models against the block's timing, and the figures of the integration notes |
 | `make model` | The two protocol models (outside CI) |
 | `make readme-picture` | The layout picture above |
 
 Stages run again only when the content of their inputs changes. `build/` may
-be a link to a folder elsewhere. In the release run of ca2e97c the three layouts were built in about 53 minutes (the power ECO stage 25), the sign-off runs of release 1.2 and of the power ECO took about 70 minutes each, and the power ECO's link-drop runs 32 minutes with the two corners side by side.
+be a link to a folder elsewhere. In the release run of ca2e97c the three layouts were built in about 53 minutes (the power ECO stage 25), the sign-off runs of release 1.2 and of the power ECO took about 70 minutes each, and the power ECO's link-drop runs 32 minutes with the two corners side by side. The FIFO and recovery ECO stage took 13 minutes, its sign-off run about 75 minutes beside other runs, and its link-drop runs, with the last-word steps, about 75 minutes.
 
 ## Tools
 
 - `signoff`, the sign-off command of the machine, which judges release 1.1
   against `signoff/frer.toml`, the arbiter ECO layout of release 1.2 against
-  `signoff/frer_eco.toml` and the power ECO layout of release 1.3 against
-  `signoff/frer_power.toml`, all with the specification's limits in
+  `signoff/frer_eco.toml`, the power ECO layout of release 1.3 against
+  `signoff/frer_power.toml` and the FIFO and recovery ECO layout of release
+  1.4 against `signoff/frer_fix.toml`, all with the specification's limits in
   `signoff/frer.limits.toml`. Open items stand in `signoff/pending`.
 - GNU patch, which applies the ECO's patches.
 - The synthesis, place-and-route, simulation and equivalence tools, with their
