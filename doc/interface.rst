@@ -381,7 +381,8 @@ at 60 to 1532 bytes. The receive counters of each port count as follows.
        continuation without an open frame, start fragment while a frame is
        open, bad mPacket
      - ``RX_ERRORS(N)``, once per error
-   * - Frame shorter than 64 or longer than 1536 bytes
+   * - Frame shorter than 64 bytes with a good FCS, or longer than 1536
+       bytes that no error ends before its 1540th byte (see below)
      - ``RX_DROPS(N)``
    * - Frame that found no free descriptor at its start, or no free page
        later
@@ -393,10 +394,14 @@ at 60 to 1532 bytes. The receive counters of each port count as follows.
      - not counted
 
 A frame longer than 1536 bytes is counted in ``RX_DROPS(N)`` once its 1536th
-byte and the 4 bytes after it in its mPacket have been received, and the rest
-of it is discarded. A link loss 12 or more receive edges later leaves it
-counted, and an error that ends it also counts in ``RX_ERRORS(N)``. A frame
-shorter than 64 bytes that ends in an error counts only in ``RX_ERRORS(N)``.
+byte and the 4 bytes after it in its mPacket have been received on words
+without ``rxN_err`` or a format error, and the rest of it is discarded; one of
+1537 to 1539 bytes with a good FCS is counted when its last word arrives. A
+link loss 12 or more receive edges later leaves it counted, and an error that
+ends it after that also counts in ``RX_ERRORS(N)``. A frame that an error ends
+before then, which includes every frame of 1537 to 1539 bytes that ends in an
+error, counts only in ``RX_ERRORS(N)``, as does a frame shorter than 64 bytes
+that ends in an error.
 
 A frame is only ever forwarded once it is stored whole with a good FCS, so a
 dropped or aborted frame never reaches the output.

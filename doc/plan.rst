@@ -1516,10 +1516,9 @@ depth of 4 does not fill. The depth is therefore chosen for area alone, by
 trial synthesis at 4, 8 and 16 before the outline is fixed, as the depth that
 brings the cell count nearest 37,000. The trial gave 54,581 cells at depth 4,
 57,785 at 8 and 65,279 at 16 (runs record of the trial synthesis), so the
-depth is 4, and the block stays about 48 % above the planned count. An entry is 72 bits in each of four
-FIFOs, and each step of 8 entries moves about 6,900 cells (0.12 mm2), which
-would move the starting utilization by about 1.8 points if the depth were
-changed after the outline.
+depth is 4. An entry is 72 bits in each of four FIFOs, and each step of 8
+entries moves about 6,900 cells (0.12 mm2), which would move the starting
+utilization by about 1.8 points if the depth were changed after the outline.
 
 12.2 Fixed sizes
 ----------------
