@@ -57,6 +57,11 @@ sim: $(BUILD)/sim/frer_sim
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?= --record
 
+# The clock reports of every layout fail on a tree over its limit, unless the
+# miss is listed open in signoff/pending at a figure that the tree does not
+# pass (power_core_tree_insertion: the core tree at 3.505 ns)
+export CLOCK_LISTED = core 3.505
+
 # Four sign-off runs, two at a time. The arbiter ECO's runs while the power
 # ECO and the FIFO and recovery ECO are built, and that ECO's beside it. The
 # power ECO's and release 1.1's each start as a slot frees. The project's

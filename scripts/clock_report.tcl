@@ -6,12 +6,26 @@
 #   CLOCK_DEF=build/flow/final/frer.def CLOCK_CORNER=ss_100C_1v60 CLOCK_MODE=func \
 #   openroad -no_init -no_splash -exit scripts/clock_report.tcl
 # CLOCK_SPEF names the corner's parasitics, which a routed DEF needs; a placed
-# DEF is estimated. The exit status is 1 on a miss or a tree not found.
+# DEF is estimated. CLOCK_LISTED gives, as "tree ns ...", the insertion delay
+# at which a tree's miss is listed open in signoff/pending: a miss up to that
+# figure is reported as listed, and one beyond it fails. The exit status is 1
+# on a miss that is not listed, a listed miss that grew, or a tree not found.
 
 set def_file  $::env(CLOCK_DEF)
 set corner    $::env(CLOCK_CORNER)
 set mode      $::env(CLOCK_MODE)
 set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set listed    [expr {[info exists ::env(CLOCK_LISTED)] ? $::env(CLOCK_LISTED) : ""}]
+if {[llength $listed] % 2} {
+  puts "clock_report: FAIL, CLOCK_LISTED is not a list of tree and figure: $listed"
+  exit 1
+}
+foreach {tree figure} $listed {
+  if {![string is double -strict $figure]} {
+    puts "clock_report: FAIL, listed figure of $tree is not a number: $figure"
+    exit 1
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -81,6 +95,7 @@ puts [format "%-6s %7s %11s %11s %9s %13s %9s  %s" \
   tree sinks min_ns insertion_ns skew_ns insertion_max skew_max result]
 
 set failures 0
+set listed_misses 0
 set all_arrivals {}
 foreach {tree root insertion_max skew_max} $trees {
   if {[get_ports -quiet $root] ne ""} {
@@ -122,6 +137,17 @@ foreach {tree root insertion_max skew_max} $trees {
     if {$insertion > $insertion_max || $skew > $skew_max} {
       set result MISS
       incr failures
+      if {[dict exists $listed $tree] && $skew <= $skew_max} {
+        set figure [dict get $listed $tree]
+        # At the 1 ps to which both are given
+        if {[format %.3f $insertion] <= $figure} {
+          set result "MISS, listed open at $figure"
+          incr failures -1
+          incr listed_misses
+        } else {
+          set result "MISS, over the $figure listed open"
+        }
+      }
     }
   } else {
     set insertion_max -
@@ -140,6 +166,10 @@ if {[llength $all_arrivals]} {
 if {$failures} {
   puts "clock_report: FAIL, $failures tree(s) missed or not found"
   exit 1
+}
+if {$listed_misses} {
+  puts "clock_report: PASS but for $listed_misses tree(s) missed within the figure listed open"
+  exit 0
 }
 puts "clock_report: PASS"
 exit 0
