@@ -367,8 +367,39 @@ def main():
 # input port or its inverse, such as scan_mode, has copies all over the die,
 # and one driven far away gave the state SRAM's write select 700 um of wire,
 # so with the DEF the copy driven nearest the cone's register is taken, and
-# without it none is.
+# without it none is. A net into a logic cell on a clock's path, such as the
+# select of a clock mux, is left out: the timer carries the slew of every
+# input of such a cell into the clock, and one load more on the core clock
+# mux's select made every core sink 2.2 ps later or more.
 COPY = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+GATE = re.compile(r"__s?dlclkp_\d+$")
+
+
+# Nets into logic cells that a clock passes through, from the clock ports
+# through logic cells and the clock pins of clock gates
+def clock_side_nets(layout):
+    loads = {}
+    for name, (master, pins) in layout.instances.items():
+        for pin, net in pins.items():
+            if layout.direction(master, pin) == "input":
+                loads.setdefault(net, []).append((name, pin))
+    frontier = [name for name in layout.ports if name.endswith("clk")]
+    seen = set(frontier)
+    side = set()
+    while frontier:
+        net = frontier.pop()
+        for name, pin in loads.get(net, []):
+            master, pins = layout.instances[name]
+            kind = layout.kind(name)
+            if kind == "logic":
+                side |= {n for p, n in layout.inputs(name) if n != net}
+            elif not (kind == "register" and GATE.search(master) and pin == "CLK"):
+                continue
+            for out_pin, out_net in pins.items():
+                if layout.direction(master, out_pin) == "output" and out_net not in seen:
+                    seen.add(out_net)
+                    frontier.append(out_net)
+    return side - seen
 
 
 def layout_functions(args, directions, functions):
@@ -382,9 +413,10 @@ def layout_functions(args, directions, functions):
             port_copies |= {leaf(f"port:{name}"), MASK ^ leaf(f"port:{name}")}
     if not args.def_path:
         skipped |= port_copies
+    clock_side = clock_side_nets(layout)
     found = {}
     for net, source in sorted(layout.driver.items(), key=lambda item: item[0]):
-        if source is None or source[0] != "cell" or layout.kind(source[1]) != "logic":
+        if source is None or source[0] != "cell" or layout.kind(source[1]) != "logic" or net in clock_side:
             continue
         signature = layout.signature(net)
         if signature in skipped:
