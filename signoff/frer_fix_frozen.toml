@@ -11,7 +11,7 @@ start  = "build/power_eco/layout/frer.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The ECO takes out the gates of the changed cones that no longer drive anything, with their hold cells and antenna diodes, and hangs each new register on a leaf of its receive tree. Every other cell keeps its place, and the trees their cells."
 except = [
-  # 1873 cells taken out
+  # 1874 cells taken out
   "_042656_",
   "_042657_",
   "_042658_",
@@ -1571,6 +1571,7 @@ except = [
   "rebuffer14451",
   "rebuffer14452",
   "rebuffer14453",
+  "rebuffer1449",
   "rebuffer21635",
   "rebuffer21636",
   "rebuffer24906",
@@ -1885,8 +1886,9 @@ except = [
   "remap43092",
   "remap43263",
   "remap43327",
-  # 1 cells moved
+  # 2 cells moved
   "_043393_",
+  "_077023_",
   # 36 cells tree sinks added or taken out
   "g_port[0].u_rx_fifo.g_rd_sync[0].u_sync.stage[0]$_DFF_P_",
   "g_port[0].u_rx_fifo.g_rd_sync[0].u_sync.stage[1]$_DFF_P_",

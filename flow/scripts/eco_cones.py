@@ -17,7 +17,7 @@ MACRO      = re.compile(r"^sky130_sram_")
 # Liberty pin directions
 # -----------------------------------------------------------------------------
 
-def read_directions(paths, functions):
+def read_directions(paths, functions, capacities=None):
     directions = {}
     for path in paths:
         cell = None
@@ -36,6 +36,10 @@ def read_directions(paths, functions):
                 found = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
                 if found and cell and pin:
                     directions[cell][pin] = found.group(1)
+                    continue
+                found = re.match(r"\s*max_capacitance\s*:\s*([0-9.eE+-]+)", line)
+                if found and cell and pin and capacities is not None:
+                    capacities[(cell, pin)] = float(found.group(1))
                     continue
                 found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
                 if found and cell and pin:
@@ -213,7 +217,8 @@ def main():
     args = parser.parse_args()
 
     functions = {}
-    directions = read_directions(args.liberty, functions)
+    capacities = {}
+    directions = read_directions(args.liberty, functions, capacities)
     if args.check:
         sys.exit(check(args, directions, functions))
     if not args.old or not args.output:
@@ -258,6 +263,7 @@ def main():
     nets = {}
     existing = layout_functions(args, directions, functions) if args.reuse else {}
     places = def_places(args.def_path) if args.def_path else {}
+    units = def_units(args.def_path) if args.def_path else 0
     reused = set()
     anchor = [None]
 
@@ -270,21 +276,34 @@ def main():
         def distance(candidate):
             x, y = places.get(candidate[2], (float("inf"), float("inf")))
             return abs(x - ax) + abs(y - ay)
-        return min(candidates, key=lambda candidate: (distance(candidate), candidate[:2]))[3]
+
+        def reach(candidate):
+            master, pins = layout[candidate[2]]
+            pin = candidate[3].rsplit("/", 1)[1]
+            return REACH_PER_PF * capacities.get((master, pin), 0.0) * units
+        within = [candidate for candidate in candidates if distance(candidate) <= reach(candidate)]
+        if not within:
+            return None
+        return min(within, key=lambda candidate: (distance(candidate), candidate[:2]))[3]
 
     def source(net):
         kind, name, pin = new.driver.get(net, (None, None, None))
         if kind is None:
             sys.exit(f"eco_cones: undriven net {net} in a changed cone")
         if kind == "port":
+            spec = nearest(new.signature(net)) if new.signature(net) in existing else None
+            if spec is not None:
+                reused.add((net, spec))
+                return spec
             return f"port {name}"
         cell_kind = new.kind(name)
         if cell_kind in ("register", "macro"):
             return f"pin {name}/{pin}"
-        if net not in nets and new.signature(net) in existing:
+        if new.signature(net) in existing:
             spec = nearest(new.signature(net))
-            reused.add((net, spec))
-            return spec
+            if spec is not None:
+                reused.add((net, spec))
+                return spec
         if net not in nets:
             nets[net] = f"eco_net_{len(nets)}"
             cells[name] = None
@@ -367,11 +386,19 @@ def main():
 # input port or its inverse, such as scan_mode, has copies all over the die,
 # and one driven far away gave the state SRAM's write select 700 um of wire,
 # so with the DEF the copy driven nearest the cone's register is taken, and
-# without it none is. A net into a logic cell on a clock's path, such as the
+# without it none is. Such a copy is taken only within reach of its driver:
+# an inv_1 (0.115 pF of maximum capacitance at ss_100C_1v60) that drove 387 um
+# of wire (71 fF) to an ECO gate gave it a slew of 0.90 ns against sign-off's
+# 0.5 ns, which it reaches at about 40 fF, some 200 um. A copy counts within
+# 1,500 um for each pF of its driver's maximum capacitance (inv_1 173 um,
+# inv_2 315 um) from the cone's register; with none in reach the cone goes
+# on to the gates that compute the function, from copies in reach of their
+# own. A net into a logic cell on a clock's path, such as the
 # select of a clock mux, is left out: the timer carries the slew of every
 # input of such a cell into the clock, and one load more on the core clock
 # mux's select made every core sink 2.2 ps later or more.
 COPY = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+REACH_PER_PF = 1500.0
 GATE = re.compile(r"__s?dlclkp_\d+$")
 
 
@@ -424,6 +451,18 @@ def layout_functions(args, directions, functions):
         copy = bool(COPY.search(layout.instances[source[1]][0]))
         found.setdefault(signature, []).append((copy, net, source[1], f"pin {source[1]}/{source[2]}"))
     return {signature: (sorted(candidates), signature in port_copies) for signature, candidates in found.items()}
+
+
+# DEF units per micron
+def def_units(path):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                return int(found.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit(f"eco_cones: no UNITS DISTANCE MICRONS in {path}")
 
 
 # Cell origins of a DEF's components, in DEF units

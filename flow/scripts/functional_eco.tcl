@@ -787,7 +787,9 @@ proc slew_misses { } {
     set db_net  [sta::sta_to_db_net $net]
     set changed [expr {![dict exists $near_limit [$db_net getName]]}]
     if { [$db_net getSigType] eq "SIGNAL" && ($slew > $limit || $changed) } {
-      dict set slew_nets [$db_net getName] 1
+      if { ![dict exists $slew_nets [$db_net getName]] || $slew > [dict get $slew_nets [$db_net getName]] } {
+        dict set slew_nets [$db_net getName] $slew
+      }
     }
   }
   return [dict size $slew_nets]
@@ -937,8 +939,12 @@ proc changed_misses { } {
 }
 
 # The new wires of a pass are known only once routed and extracted, so up to
-# four passes are made
-for { set pass 1 } { $pass <= 4 && [changed_misses] > 0 } { incr pass } {
+# six passes are made. Each pass routes again the nets with li1 under the
+# cells it changed, so it can bring a neighbour near the slew limit: the
+# FIFO and recovery ECO changed 180, 12, 7 and 6 cells in four passes and
+# left two nets within the final margin. A run that ends within four passes
+# is the same with six.
+for { set pass 1 } { $pass <= 6 && [changed_misses] > 0 } { incr pass } {
   if { $filled } {
     remove_fillers
   }
@@ -1071,6 +1077,9 @@ dict for {root latest} $latest_after {
 }
 set slew_left [slew_misses]
 puts "eco: $slew_left nets newly within [set ::env(ECO_FINAL_MARGIN)] % of the slew limit or over it"
+dict for {name slew} $slew_nets {
+  puts [format "eco: slew %.3f ns on %s" $slew $name]
+}
 report_worst_slack -max
 report_worst_slack -min
 set failing 0
