@@ -71,6 +71,11 @@ flow-run-fix_synth: $(FLOW_SRAM_LIBS)
 # SRAM's pin starts at that pin. Wires are extracted with the fill in place.
 FIX_PLACE_DENSITY =
 
+# Each repair pass reroutes the nets beside the cells that it changes, and
+# four passes left two nets within the final slew margin (180, 12, 7 and 6
+# cells changed); the fifth changed 4 and left none
+FIX_REPAIR_PASSES = 6
+
 flow-run-fix_layout:
 	@mkdir -p $(FIX_LAYOUT)
 	$(FLOW_PYTHON) flow/scripts/eco_cones.py --reuse --def $(POWER_LAYOUT)/frer.def \
@@ -83,6 +88,7 @@ flow-run-fix_layout:
 	  ECO_CHAINS_IN=$(ECO_SCAN_CHAINS) ECO_CHAINS_OUT=$(FIX_SCAN_CHAINS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
 	  ECO_LEAF_EARLY=$(ECO_LEAF_EARLY) ECO_PLACE_DENSITY=$(FIX_PLACE_DENSITY) ECO_MACRO_PINS=1 ECO_FILLED_EXTRACTION=1 \
+	  ECO_REPAIR_PASSES=$(FIX_REPAIR_PASSES) \
 	  ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_CUT_OHMS="$(EXTRACT_CUT_OHMS)" \
 	  ECO_OUTPUT_ODB=$(FLOW_RESULTS)/10_fix_eco.odb ECO_DEF=$(FLOW_RESULTS)/10_fix_eco.def \
 	  ECO_NETLIST=$(FIX_LAYOUT)/frer.v FILL_CELLS="$(ECO_FILL_CELLS)" \

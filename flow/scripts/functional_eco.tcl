@@ -939,12 +939,12 @@ proc changed_misses { } {
 }
 
 # The new wires of a pass are known only once routed and extracted, so up to
-# six passes are made. Each pass routes again the nets with li1 under the
-# cells it changed, so it can bring a neighbour near the slew limit: the
-# FIFO and recovery ECO changed 180, 12, 7 and 6 cells in four passes and
-# left two nets within the final margin. A run that ends within four passes
-# is the same with six.
-for { set pass 1 } { $pass <= 6 && [changed_misses] > 0 } { incr pass } {
+# four passes are made, or ECO_REPAIR_PASSES. Each pass routes again the nets
+# with li1 under the cells it changed, so it can bring a neighbour near the
+# slew limit: the FIFO and recovery ECO changed 180, 12, 7 and 6 cells in four
+# passes and left two nets within the final margin.
+set repair_passes [expr {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne "" ? $::env(ECO_REPAIR_PASSES) : 4}]
+for { set pass 1 } { $pass <= $repair_passes && [changed_misses] > 0 } { incr pass } {
   if { $filled } {
     remove_fillers
   }
