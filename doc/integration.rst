@@ -28,15 +28,17 @@ with the block within 11.1 ps (ss), 6.0 ps (tt) and 2.7 ps (ff), and it takes
 160.98 mW at the workload (release run of ca2e97c, with
 ``make handoff-compare`` on its layout).
 
-Release 1.4, the FIFO and recovery ECO of commit b49dc79 on release 1.3's
-layout (DEF md5 4a5bdc0b), is not signed off for the same reason: its core
-tree reads 3.508 ns with 0.462 ns of skew at ss_100C_1v60. Its ports, pins,
-outline and core tree are those of release 1.3, and its scan chains hold 36
-more flops (``build/fix_eco/layout/scan_chains.txt``). Its receive trees read
-1.633 to 2.159 ns with at most 0.200 ns of skew at ss_100C_1v60, its models
-agree with the block within 11.1 ps (ss), 6.0 ps (tt) and 2.7 ps (ff), and
-it takes 161.22 mW at the workload (``make fix-clock-report``, ``make fix-handoff`` and its sign-off
-run in the working checkout, ``runs/fix_eco.rst``).
+Release 1.5, the FIFO and recovery ECO of commit 4e9f0c7 on release 1.3's
+layout (DEF md5 9b2e6d6c), with the RTL mends of release 1.4, is not signed
+off for the same reason: its core tree reads 3.505 ns with 0.462 ns of skew
+at ss_100C_1v60, as release 1.3's. Its ports, pins, outline and core tree
+are those of release 1.3, and its scan chains hold 36 more flops
+(``build/fix_eco/layout/scan_chains.txt``). Its receive trees read 1.633 to
+2.160 ns with at most 0.200 ns of skew at ss_100C_1v60, its models agree
+with the block within 11.1 ps (ss), 6.0 ps (tt) and 2.7 ps (ff), and it
+takes 161.22 mW at the workload (``make fix-clock-report``, ``make
+fix-handoff`` and its sign-off run in the working checkout,
+``runs/fix_eco.rst``).
 
 1 Views
 =======

@@ -13,7 +13,7 @@ whole frames and forwards each stream once, in order, on one 64-bit output.
 Each port delivers 16-bit PCS data on a 62.5 MHz receive clock of its own,
 and the core runs at 78.125 MHz. The block is one flat level, ``frer``, in
 sky130hd, with ten SRAM macros and 56,016 standard cells after synthesis
-(release 1.4, sign-off run of commit b49dc79), against the 37,000 planned. Its pins,
+(release 1.5, sign-off run of commit 4e9f0c7), against the 37,000 planned. Its pins,
 registers and cycle behaviour are given in Clatskanie-FRER interfaces.
 
 

@@ -632,3 +632,57 @@ sweep's earlier rule and was not run again; the FIFO test runs at RTL, and
 the link-drop run's last-word steps show a fault mostly as unknown outputs
 and step express frames only.
 
+24 Release 1.5
+==============
+
+Release 1.5 of the ``frer`` block is the FIFO and recovery ECO of commit
+4e9f0c7 on the routed database of release 1.3's second power ECO (DEF md5
+7033f6f9), built by ``make fix-eco`` to
+``build/fix_eco/layout/frer.{def,gds,v}`` (DEF md5 9b2e6d6c). Its RTL, bench
+and description are release 1.4's.
+
+25 Changes in 1.5
+=================
+
+- Core clock tree. Release 1.4's ECO ended one cone on the core clock mux's
+  select (``scan_mode`` inverted). The timer carries that input's slew into
+  the clock, and every core sink came 2.2 ps or more later (3.508 ns). The
+  ECO's cones now end on no input of a logic cell on a clock's path, and on
+  a copy of an input port only within reach of its driver; the core tree
+  reads 3.505 ns, as on release 1.3 (``runs/fix_eco.rst``, section 5).
+- The clock reports fail a tree beyond the figure at which its miss is
+  listed open (``CLOCK_LISTED``, core 3.505 ns).
+- The FIFO and recovery ECO takes up to six repair passes on extracted
+  wires, and the stage names the nets that it leaves near the slew limit.
+- Documents: which long frames that end in an error count in
+  ``RX_DROPS(N)`` (interfaces, section 2.5); specification 12.1 leaves the
+  block's cell count to the first paragraph.
+
+26 Sign-off of 1.5
+==================
+
+``signoff run signoff/frer_fix.toml --record`` on the layout of ``make
+fix-eco`` at commit 4e9f0c7, in the working checkout (``runs/fix_eco.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS frer_fix: 31 passed; not applicable: levels, faults, record
+
+Worst setup is +0.119 ns (func, ss_100C_1v60) and worst hold +0.018 ns
+(shift, ff_n40C_1v95). The frozen table, FIFO test, scan shift, four-state
+reset, hand-off (14 of 14), clock report (within the listed figure) and
+link-drop (44 of 44 runs) checks pass.
+
+27 Open items of 1.5
+====================
+
+The project's clock report reads the core tree's insertion delay at
+ss_100C_1v60 as 3.505 ns against 3.5 ns (``power_core_tree_insertion``), as
+on release 1.3, whose core tree and wires the ECO keeps. Release 1.5 is
+therefore not signed off, and release 1.2 stays the signed-off release.
+``buffer_pressure_several_ports`` stays open as in 1.2.
+
+Known weaknesses: the figures come from the working checkout, and no fresh
+clone rebuilt release 1.5's layout; the reach of a reused port copy rests
+on one measured net; the weaknesses of 1.4 stand.
+

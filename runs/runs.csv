@@ -73,3 +73,7 @@ fix_eco_run8,working copy after f24b559,fix eco,0.07,,,,0,,failed: a rerouted ne
 fix_eco_run9,b49dc79,fix eco,0.12,,0.28,,0,,passed; DEF 4a5bdc0b; 1487 gates and 36 registers added; 592 cells added by repair; 4029 nets routed
 verify_clone_f24b559,f24b559 from a fresh clone,make fix-eco,,,,,,,releases 1.1/1.2/1.3 rebuilt byte for byte (b26a084b 06d758f4 7033f6f9); stopped before the fix stage
 ci_fix,b49dc79 from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside other runs; 12 passed 0 failed; 22 min
+fix_eco_run10,5984246,fix eco,0.02,,,,0,,passed the stage (DEF eb5db3e6); core clock mux select left alone; sign-off FAIL on electrical (inv_1 rebuffer1449 drove 387 um of wire at 0.897 ns)
+fix_eco_run11,working copy after 5984246,fix eco,,,,,0,,stopped by the stage: two rerouted nets at 0.487 and 0.476 ns within the final slew margin after four repair passes
+fix_eco_run12,a9e3421,fix eco,0.08,,,,0,,passed; DEF 9b2e6d6c; 1489 gates and 36 registers added; 608 cells added by repair; 4051 nets routed; six repair passes
+ci_core_tree,4e9f0c7 from a fresh clone,ci,,,,,,,.ci/run with an empty HOME beside other runs; 12 passed 0 failed; 18 min

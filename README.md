@@ -13,7 +13,7 @@ receive clock, and the register port on a 25 MHz management clock. The block
 is one flat level, `frer`, in sky130hd, with a scan shift mode on the
 management clock pin.
 
-![Routed power ECO layout of release 1.3 of the frer block](runs/frer_layout.png)
+![Routed layout of release 1.5 of the frer block](runs/frer_layout.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the reset and clock-stop note in
@@ -30,68 +30,88 @@ short, and a recovery timeout turned on after a long idle left stale
 entries looking young, so that restarted streams lost frames as rogues.
 The mends and their tests are the patches `eco/fix_rtl.patch`,
 `eco/fix_tb.patch` and `eco/fix_design.patch`, applied after release 1.2's.
-`make fix-eco` (`flow/fix_eco.mk`) rebuilds the cones that changed on the
-power ECO database of release 1.3 and writes
-`build/fix_eco/layout/frer.{def,gds,v}` (DEF md5 4a5bdc0b); its run record is
-`runs/fix_eco.rst`. `signoff/frer_fix.toml` judges it with the
+
+Release 1.5 carries the same RTL on a new run of that ECO. Release 1.4's
+ECO had hung a gate on the core clock mux's select, which made every core
+sink 2.2 ps or more later (core tree 3.508 ns); the ECO now leaves the
+inputs of a clock's path alone and reuses a copy of an input port only
+within reach of its driver (`runs/fix_eco.rst`, section 5). `make fix-eco`
+(`flow/fix_eco.mk`) rebuilds the cones that changed on the power ECO
+database of release 1.3 and writes `build/fix_eco/layout/frer.{def,gds,v}`
+(DEF md5 9b2e6d6c). `signoff/frer_fix.toml` judges it with the
 specification's limits. `make` still rebuilds release 1.1 (ECO-stage DEF
-b26a084b), release 1.2 (06d758f4) and release 1.3 (7033f6f9).
+b26a084b), release 1.2 (06d758f4) and release 1.3 (7033f6f9); release 1.4's
+layout (4a5bdc0b) is built by `make fix-eco` at commit c741156.
 
 Verdict of `signoff run signoff/frer_fix.toml --record` on the layout of
-`make fix-eco` at commit b49dc79, in the working checkout
+`make fix-eco` at commit 4e9f0c7, in the working checkout
 (`runs/fix_eco.rst`): **SIGNOFF PASS frer_fix, 31 passed** (goals 20 of 20,
-among them 2,113 cells added and 6,621 nets rerouted against at most 6,792
+among them 2,105 cells added and 6,940 nets rerouted against at most 6,792
 and 11,320). The project's frozen table, FIFO test, scan shift, four-state
 reset, link-drop (44 of 44 runs) and hand-off (14 of 14) checks pass.
 
-Release 1.4 is **not signed off**: the project's clock report reads the
-core tree's insertion delay at ss_100C_1v60 as 3.508 ns against the
-specification's 3.5 ns, as on release 1.3 (3.505 ns), whose core tree the
-ECO keeps (`power_core_tree_insertion` in `signoff/pending`). Release 1.2
-(commit 3ce169d) stays the signed-off release. The repository holds no
-release tags; the release notes name each release by its commit.
+Release 1.5 is **not signed off**: the project's clock report reads the
+core tree's insertion delay at ss_100C_1v60 as 3.505 ns against the
+specification's 3.5 ns, as on release 1.3, whose core tree and wires the
+ECO keeps (`power_core_tree_insertion` in `signoff/pending`). The clock
+reports fail a tree that goes beyond the figure at which its miss is
+listed. Release 1.2 (commit 3ce169d) stays the signed-off release. The
+repository holds no release tags; the release notes name each release by
+its commit.
 
 ## Targets and measured results
 
 The table gives each target of the specification, of the sign-off limits and
-of the ECOs' goals against its measured figure on release 1.4's layout (the
-FIFO and recovery ECO) and on release 1.3's (the second power ECO). Release
-1.4's figures come from its sign-off run with `--record`, `make
-fix-clock-report`, `make fix-link-drop-timing`'s runs and `make fix-handoff`
-in the working checkout at commit b49dc79 (`runs/fix_eco.rst`); release
-1.3's from the release run of ca2e97c (`runs/signoff_release13b.rst`).
-Slack figures are sign-off's worst checks per mode and corner. The SRAMs
-have typical timing views only, so paths through them and their power are
-estimates.
+of the ECOs' goals against its measured figure on release 1.5's layout and on
+release 1.4's, both the FIFO and recovery ECO on release 1.3's layout.
+Release 1.5's figures come from its sign-off run with `--record`, `make
+fix-clock-report`, `make fix-link-drop-timing`'s runs, `make fix-handoff` and
+the other `fix-` checks in the working checkout at commit 4e9f0c7; release
+1.4's from the same at commit b49dc79 (`runs/fix_eco.rst`). Slack figures are
+sign-off's worst checks per mode and corner. The SRAMs have typical timing
+views only, so paths through them and their power are estimates.
 
-| Target | Limit or goal | Release 1.4 | Release 1.3 | Run, commit | State |
+| Target | Limit or goal | Release 1.5 | Release 1.4 | Run, commit | State |
 |---|---|---|---|---|---|
-| Sign-off of the FIFO and recovery ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 passed, goals 20 of 20 |  | Sign-off run, b49dc79 | closed |
-| Sign-off of releases 1.3, 1.2 and 1.1 rebuilt | SIGNOFF PASS |  | frer_power PASS 31 passed, release bars 32; frer_eco PASS 31; frer PASS 30 | Release run, ca2e97c | closed |
-| Receive FIFO across a link drop (`make fix-fifo-drop`) | no readable entry changed | pass, 16 of 16 drops | fails 14 of 16 (release 1.2's FIFO) | FIFO test, b49dc79 | closed |
-| Recovery timeout turned on after a long idle (bench, recovery run) | every restarted frame passes | 128 of 128 and 24 of 24 frames, 8 and 16 resets | 64 of 128 discarded as rogues (release 1.2's RTL) | `make fix-sim`, `make fix-sim-before`, b49dc79 | closed |
-| Bench on the patched copies | pass | 12 of 12 runs | 11 of 12 on release 1.2's RTL with the new bench | `make fix-sim`, b49dc79 | closed |
-| Link-drop timing, every port, two pairs, last FIFO word at pointers 0 to 3 | pass | pass, 44 of 44 runs (22 at each corner, 10 of them at a frame's last word) | 24 of 24 without the last-word steps; 6 of 20 last-word runs failed (parasitics from placement) | Link-drop runs, b49dc79 | closed |
-| Power at the workload (tt_025C_1v80) | none (release 1.3's goal at most 161.26 mW) | 161.22 mW | 160.98 mW | Sign-off run, b49dc79 | closed |
-| Cell area | none (release 1.3's goal at most 845,574 um2) | 846,398 um2 | 844,103 um2 | Sign-off run, b49dc79 | closed |
-| Cells added and nets rerouted by the ECO | at most 6,792 and 11,320 (goals) | 2,113 added (1,874 removed, 9 resized, 2 moved), 6,621 nets rerouted | | Sign-off run, b49dc79 | closed |
-| Standard cells after synthesis | about 37,000 (planned) | 56,016 (placed 81,359, utilization 49.30 %) | 55,264 | Sign-off run, b49dc79 | missed |
-| Setup, func, ss / tt / ff | at least 0 | +0.143 / +2.551 / +3.127 ns | +0.188 / +3.305 / +3.578 ns | Sign-off run, b49dc79 | closed |
-| Hold, func, ss / tt / ff | at least 0 | +0.265 / +0.066 / +0.027 ns | +0.265 / +0.068 / +0.028 ns | Sign-off run, b49dc79 | closed |
-| Recovery, func, ss / tt / ff | at least 0 | +2.665 / +4.406 / +5.116 ns | +2.665 / +4.406 / +5.116 ns | Sign-off run, b49dc79 | closed |
-| Removal, func, ss / tt / ff | at least 0 | +0.427 / +0.224 / +0.143 ns | +0.427 / +0.224 / +0.143 ns | Sign-off run, b49dc79 | closed |
-| Setup, shift, ss / tt / ff | at least 0 | +11.243 / +14.647 / +16.032 ns | +12.266 / +15.368 / +16.591 ns | Sign-off run, b49dc79 | closed |
-| Hold, shift, ss / tt / ff | at least 0 | +0.346 / +0.049 / +0.024 ns | +0.343 / +0.049 / +0.030 ns | Sign-off run, b49dc79 | closed |
-| Core tree at ss_100C_1v60 | insertion at most 3.5 ns, skew at most 0.6 ns | 3.508 ns, 0.462 ns (ff_n40C_1v95: 1.350, 0.196 ns) | 3.505 ns, 0.462 ns | `make fix-clock-report`, b49dc79 | open |
-| Receive trees at ss_100C_1v60 | at most 3.0 ns, 0.5 ns | 1.633 to 2.159 ns, at most 0.200 ns | 1.601 to 2.052 ns, at most 0.114 ns | `make fix-clock-report`, b49dc79 | closed |
-| Routing, DRC, LVS, antennas, IR drop | clean, at most 3 % | 0 router violations, DRC 0, LVS clean, antennas pass, IR drop 0.021 % | clean, 0.021 % | Sign-off run, b49dc79 | closed |
-| Equivalence with the patched RTL | equal | pass (`equiv`) | pass | Sign-off run, b49dc79 | closed |
-| Frozen table against the two DEFs | matches | pass: 1,874 taken out, 2 moved, 36 sinks | pass | `make fix-frozen-check`, b49dc79 | closed |
-| Scan shift, 8 chains | flush passes | pass, 1871 shifts (14,121 flops) | pass | `make fix-scan-flush`, b49dc79 | closed |
-| Four-state reset check, routed netlist | no control output unknown | pass; `scan_out` reported as test data | pass | `make fix-reset-check`, b49dc79 | closed |
-| Hand-off views | check passes | pass, 14 of 14; models within 11.1 ps (ss), 6.0 ps (tt), 2.7 ps (ff) | 14 of 14, within 11.1 ps | `make fix-handoff`, b49dc79 | closed |
+| Sign-off of the FIFO and recovery ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 passed, goals 20 of 20 | SIGNOFF PASS, 31 passed, goals 20 of 20 | Sign-off run, 4e9f0c7 | closed |
+| Sign-off of releases 1.3, 1.2 and 1.1 rebuilt | SIGNOFF PASS | frer_power PASS 31 passed, release bars 32; frer_eco PASS 31; frer PASS 30 (release 1.3's run) | | Release run, ca2e97c | closed |
+| Core tree at ss_100C_1v60 | insertion at most 3.5 ns, skew at most 0.6 ns | 3.505 ns, 0.462 ns (ff_n40C_1v95: 1.350, 0.196 ns) | 3.508 ns, 0.462 ns | `make fix-clock-report`, 4e9f0c7 | open |
+| Core tree, no later than its listed miss | at most 3.505 ns (`signoff/pending`) | pass, 3.505 ns (latest sink 3.5052 ns, release 1.3 3.5051 ns) | fails, 3.508 ns | `make fix-clock-report`, 4e9f0c7 | closed |
+| Receive trees at ss_100C_1v60 | at most 3.0 ns, 0.5 ns | 1.633 to 2.160 ns, at most 0.200 ns | 1.633 to 2.159 ns, at most 0.200 ns | `make fix-clock-report`, 4e9f0c7 | closed |
+| Receive FIFO across a link drop (`make fix-fifo-drop`) | no readable entry changed | pass, 16 of 16 drops | pass, 16 of 16 (release 1.2's FIFO fails 14 of 16) | FIFO test, 4e9f0c7 | closed |
+| Recovery timeout turned on after a long idle (bench, recovery run) | every restarted frame passes | bench in sign-off, 20 of 20 items | 128 of 128 and 24 of 24 frames (release 1.2's RTL: 64 of 128 discarded) | Sign-off run, 4e9f0c7; `make fix-sim`, b49dc79 | closed |
+| Link-drop timing, every port, two pairs, last FIFO word at pointers 0 to 3 | pass | pass, 44 of 44 runs (22 at each corner, 10 of them at a frame's last word) | pass, 44 of 44 runs | Link-drop runs, 4e9f0c7 | closed |
+| Power at the workload (tt_025C_1v80) | none (release 1.3's goal at most 161.26 mW) | 161.22 mW | 161.22 mW | Sign-off run, 4e9f0c7 | closed |
+| Cell area | none (release 1.3's goal at most 845,574 um2) | 846,443 um2 | 846,398 um2 | Sign-off run, 4e9f0c7 | closed |
+| Cells added and nets rerouted by the ECO | at most 6,792 and 11,320 (goals) | 2,105 added (1,874 removed, 12 resized, 2 moved), 6,940 nets rerouted | 2,113 added (1,874 removed, 9 resized, 2 moved), 6,621 | Sign-off run, 4e9f0c7 | closed |
+| Standard cells after synthesis | about 37,000 (planned) | 56,016 (placed 81,358, utilization 49.30 %) | 56,016 (placed 81,359) | Sign-off run, 4e9f0c7 | missed |
+| Setup, func, ss / tt / ff | at least 0 | +0.119 / +2.550 / +3.127 ns | +0.143 / +2.551 / +3.127 ns | Sign-off run, 4e9f0c7 | closed |
+| Hold, func, ss / tt / ff | at least 0 | +0.265 / +0.066 / +0.026 ns | +0.265 / +0.066 / +0.027 ns | Sign-off run, 4e9f0c7 | closed |
+| Recovery, func, ss / tt / ff | at least 0 | +2.665 / +4.406 / +5.116 ns | +2.665 / +4.406 / +5.116 ns | Sign-off run, 4e9f0c7 | closed |
+| Removal, func, ss / tt / ff | at least 0 | +0.428 / +0.225 / +0.143 ns | +0.427 / +0.224 / +0.143 ns | Sign-off run, 4e9f0c7 | closed |
+| Setup, shift, ss / tt / ff | at least 0 | +11.243 / +14.646 / +16.032 ns | +11.243 / +14.647 / +16.032 ns | Sign-off run, 4e9f0c7 | closed |
+| Hold, shift, ss / tt / ff | at least 0 | +0.346 / +0.049 / +0.018 ns | +0.346 / +0.049 / +0.024 ns | Sign-off run, 4e9f0c7 | closed |
+| Routing, DRC, LVS, antennas, IR drop | clean, at most 3 % | 0 router violations, DRC 0, LVS clean, antennas pass, IR drop 0.021 % | clean, 0.021 % | Sign-off run, 4e9f0c7 | closed |
+| Equivalence with the patched RTL | equal | pass (`equiv`) | pass | Sign-off run, 4e9f0c7 | closed |
+| Frozen table against the two DEFs | matches | pass: 1,874 taken out, 2 moved, 36 sinks | pass | `make fix-frozen-check`, 4e9f0c7 | closed |
+| Scan shift, 8 chains | flush passes | pass, 1871 shifts (14,121 flops) | pass | `make fix-scan-flush`, 4e9f0c7 | closed |
+| Four-state reset check, routed netlist | no control output unknown | pass; `scan_out` reported as test data | pass | `make fix-reset-check`, 4e9f0c7 | closed |
+| Hand-off views | check passes | pass, 14 of 14; models within 11.1 ps (ss), 6.0 ps (tt), 2.7 ps (ff) | 14 of 14, within 11.1 ps | `make fix-handoff`, 4e9f0c7 | closed |
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- The core tree no longer exceeds the figure at which its miss is listed:
+  release 1.4's 2.6 ps came from one ECO gate on the core clock mux's
+  select (`scan_mode` inverted), whose slew the timer carries into the
+  clock. Cones now end on no input of a logic cell on a clock's path, and on
+  a copy of an input port only within reach of its driver; the core tree
+  reads 3.505 ns, as on release 1.3 (`runs/fix_eco.rst`, section 5).
+- The clock reports fail a tree beyond its listed figure (`CLOCK_LISTED` in
+  the Makefile): release 1.4's layout fails there at 3.508 ns.
+- `scripts/clock_arrivals.tcl` and `scripts/clock_compare.py` trace a tree's
+  change between two layouts pin by pin, with the nets' coupled neighbours.
 
 Closed in release 1.4:
 
@@ -144,11 +164,13 @@ Closed in release 1.3:
 
 Open, in `signoff/pending`:
 
-- The core tree's insertion delay, 3.508 ns on release 1.4 and 3.505 ns on
-  release 1.3 against at most 3.5 ns at ss_100C_1v60. The power ECO keeps
-  every clock cell's master, but routed 121 clock nets again whose li1 lay
-  near a resized cell, and the FIFO and recovery ECO keeps the core tree;
-  the latest sink's path is not traced (`power_core_tree_insertion`).
+- The core tree's insertion delay, 3.505 ns on releases 1.5 and 1.3 against
+  at most 3.5 ns at ss_100C_1v60. Traced from release 1.2 (3.497 ns): the
+  power ECO rerouted nets beside the trunk from the root inverter (+5.5 fF)
+  and routed the feed of the latest sink's clock gate again (+3.5 fF).
+  With the trunk's coupling halved in a copy of the parasitics the tree
+  read 3.445 ns; no layout change for it was made
+  (`power_core_tree_insertion`).
 - Three sets of three ports that a clairvoyant arbitration holds in the
   model may still drop 1 to 3 frames under the ranking of release 1.2. Their
   runs dropped none, but each runs at one timing only
@@ -156,16 +178,23 @@ Open, in `signoff/pending`:
 
 Other deviations and weaknesses:
 
-- Release 1.4's figures come from `make fix-eco`, its sign-off and the
-  project's checks in the working checkout, with releases 1.1 to 1.3 built
-  from committed files and the FIFO and recovery ECO stage built after its
-  last change (`runs/fix_eco.rst`). A fresh clone of commit f24b559 rebuilt
-  releases 1.1, 1.2 and 1.3 byte for byte (b26a084b, 06d758f4, 7033f6f9);
-  no fresh clone rebuilt release 1.4's layout, and the other three sign-off
-  configurations were not run again in this release.
-- The link-drop runs of release 1.4 read parasitics from the hand-off
-  extraction, which uses sign-off's extractor and rules, not from sign-off's
-  own run (`runs/fix_eco.rst`).
+- Release 1.5's figures come from `make fix-eco`, its sign-off and the
+  project's checks in the working checkout. The earlier stages were not
+  built again after the ECO scripts changed: their stage records were
+  renewed by hand, since the changes are off for them (the cone rules act
+  only with `--reuse`, and the arbiter ECO keeps its four repair passes). A fresh clone of commit
+  f24b559 rebuilt releases 1.1, 1.2 and 1.3 byte for byte (b26a084b,
+  06d758f4, 7033f6f9); no fresh clone rebuilt release 1.4's or 1.5's layout,
+  and the other three sign-off configurations were not run again.
+- The bench on the mended copies (`make fix-sim`) was not run again for
+  release 1.5, whose RTL and bench are release 1.4's; sign-off's bench check
+  ran on them.
+- The reach of a reused port copy (1,500 um per pF of its driver's maximum
+  capacitance) comes from one measured net, and the stage's own timer still
+  gives a net held by case analysis no slew; sign-off's slew check is what
+  catches such a net.
+- The FIFO and recovery ECO takes six repair passes where the arbiter ECO
+  takes four; its fifth pass changed 4 cells and its sixth none.
 - No bench run keeps a stream discarded in the age sweep's own slot for
   2048 ticks, so the sweep's visit of a discarded frame's entry is not
   covered, and the pipeline protocol model keeps the earlier rule that the
@@ -183,7 +212,7 @@ Other deviations and weaknesses:
 - On release 1.2's RTL the bench's timeout case discards 64 of 128 frames,
   where the fault's description gave 41 to 45; the case sends its first
   frames later in the idle time than that description.
-- The synthesized netlist has 56,016 standard cells (release 1.4; 55,264
+- The synthesized netlist has 56,016 standard cells (releases 1.4 and 1.5; 55,264
   in releases 1.2 and 1.3) against the 37,000 planned. The receive FIFO depth, the block's one sizing parameter, is
   already at its smallest (specification, section 12.1).
 - The saving is small against the block: 161.54 to 160.98 mW (0.56 mW, 0.3 %) and 869,491 to 844,103 um2 of cell area (2.9 %). SRAMs, registers
@@ -235,7 +264,7 @@ patched copies, that ECO's FIFO test at a link drop (`make fix-fifo-drop`), the
 bench with its bound checks (`make sim`), the flow through placement, the
 placed-design and floorplan checks, the equivalence check of the placed
 netlist, `signoff run --early` on the placed DEF and the four-state reset
-check. Its last run took 22 minutes on a fresh clone of commit b49dc79
+check. Its last run took 18 minutes on a fresh clone of commit 4e9f0c7
 beside other runs (12 passed, 0 failed, with an empty HOME).
 
 | Target | What it does |
@@ -269,7 +298,7 @@ beside other runs (12 passed, 0 failed, with an empty HOME).
 | `make readme-picture` | The layout picture above |
 
 Stages run again only when the content of their inputs changes. `build/` may
-be a link to a folder elsewhere. In the release run of ca2e97c the three layouts were built in about 53 minutes (the power ECO stage 25), the sign-off runs of release 1.2 and of the power ECO took about 70 minutes each, and the power ECO's link-drop runs 32 minutes with the two corners side by side. The FIFO and recovery ECO stage took 13 minutes, its sign-off run about 75 minutes beside other runs, and its link-drop runs, with the last-word steps, about 75 minutes.
+be a link to a folder elsewhere. In the release run of ca2e97c the three layouts were built in about 53 minutes (the power ECO stage 25), the sign-off runs of release 1.2 and of the power ECO took about 70 minutes each, and the power ECO's link-drop runs 32 minutes with the two corners side by side. The FIFO and recovery ECO stage took 16 minutes in release 1.5's run, its sign-off run about 78 minutes beside other runs, and its link-drop runs, with the last-word steps, about 75 minutes.
 
 ## Tools
 
@@ -277,7 +306,7 @@ be a link to a folder elsewhere. In the release run of ca2e97c the three layouts
   against `signoff/frer.toml`, the arbiter ECO layout of release 1.2 against
   `signoff/frer_eco.toml`, the power ECO layout of release 1.3 against
   `signoff/frer_power.toml` and the FIFO and recovery ECO layout of release
-  1.4 against `signoff/frer_fix.toml`, all with the specification's limits in
+  1.5 against `signoff/frer_fix.toml`, all with the specification's limits in
   `signoff/frer.limits.toml`. Open items stand in `signoff/pending`.
 - GNU patch, which applies the ECO's patches.
 - The synthesis, place-and-route, simulation and equivalence tools, with their
